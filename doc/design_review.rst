@@ -1,0 +1,185 @@
+====================
+Design review record
+====================
+
+Before design work began, the plan was reviewed against the requirements by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Each finding R1 to R13 was shown with a failing case,
+and the plan was changed. A second review of the plan found six more cases, S1
+to S6, whose fixes are part of the Serles-BTK specification. The status of each
+row changes as its test or run lands.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A load ends on G3 at phase 0, one capture edge moves the phase counter
+       to 1, and the unload opens G1 first, so every chain comes out one bit
+       off.
+     - serious
+     - The counter counts only while ``scan_en`` is high and is held at 0
+       otherwise.
+     - scan shift simulation with one, two and three capture edges
+     - planned
+   * - R2
+     - The pixel and SPI domains were muxed onto ``clk`` above the group gates,
+       so in shift their flops pulsed four times per shift cycle and lost bits.
+       In capture the pixel tree came 1.8 ns before G0.
+     - serious
+     - Each mux feeds its own copy of its group's gate, with its tree balanced
+       to the group.
+     - scan shift simulation through every chain, clock skew measurement in
+       capture
+     - planned
+   * - R3
+     - After ``rst_n`` rises with ``spi_sck`` idle, a synchronizer on
+       ``spi_sck`` takes the first two edges of the next frame, and the header
+       decodes shifted.
+     - serious
+     - The frame logic is held in reset while ``spi_cs_n`` is high, the chip is
+       in reset or the port is not armed, and leaves it when ``spi_cs_n``
+       falls. The first frame may start 80 ns after ``rst_n`` rises.
+     - ``+test=resets`` (access in the first frame after reset, ``rst_n``
+       released in mid-frame)
+     - planned
+   * - R4
+     - A 32-column window with a 16-clock line gap allocates labels while the
+       second readout pass of the last window still uses the table and the
+       moment port.
+     - serious
+     - Both passes and the report end before the next window's first interior
+       pixel reaches the labeler. The least gap is 4.5 us - (2 P_L + 2) T_pix,
+       and an earlier window is dropped whole.
+     - ``+test=windows`` (windows at the least gap and below the drop bound)
+     - planned
+   * - R5
+     - One bright pixel settles its tile at mean 9B + 0.14P and deviation
+       0.24P, so at k = 4 a stationary beacon falls below its own threshold.
+     - serious
+     - A pixel above the threshold enters the tile statistics as the tile's
+       mean.
+     - ``+test=background`` (stationary beacon over many windows at k = 4)
+     - planned
+   * - R6
+     - Between tile rows there are about 4 + 1.25 H core cycles (H the line
+       gap) for 33 or more table accesses.
+     - serious
+     - Each tile is written back during the eight columns in which its
+       accumulator is reused.
+     - ``+test=background`` (no line gap, table against the model)
+     - planned
+   * - R7
+     - With data launched on the falling edge of ``rpt_clk``, the report port
+       kept about 0.2 ns of setup margin.
+     - serious
+     - Data are launched on the falling edge of ``clk``, 5 ns after ``rpt_clk``
+       rises, from flops at 18 contiguous pads.
+     - sign-off timing of the report outputs at slow and fast
+     - planned
+   * - R8
+     - Launched on the falling edge, ``spi_miso`` needs about 6.2 ns against 6
+       ns at a 10 pF load.
+     - serious
+     - Launch on the rising edge after the master's sample, which gives 26 ns.
+       The least clock-to-pin delay is stated for the master's hold.
+     - sign-off timing of ``spi_miso``, ``+test=spi`` (mode 0 master sampling)
+     - planned
+   * - R9
+     - A 2,800 um die leaves 300 um a side for 337 um of ring, pads and seal,
+       so the core is 56% full.
+     - serious
+     - The die is the core plus 2 x 337 um, about 2,900 um.
+     - utilization script on the placed chip
+     - planned
+   * - R10
+     - A saturated 17 x 17 spot at the east edge gives mxx of about 1.15e12,
+       over 2^40, and a whole-window label needs 258 bits.
+     - serious
+     - The weight saturates at 12 bits, labels of 4,096 pixels are flagged, and
+       the fields take 241 bits.
+     - ``+test=bigspot`` (bright large spot at the east edge, a label over
+       4,096 pixels)
+     - planned
+   * - R11
+     - A late pointer update brings five pixels in a row, so idle slots can be
+       six cycles apart.
+     - minor
+     - The bound is one idle cycle in six at 80 MHz, lower users take idle
+       slots at a fixed priority, and a one-entry queue lets a run end wait a
+       cycle.
+     - ``+test=workload`` (sustained window at 80 MHz, throughput figure)
+     - planned
+   * - R12
+     - The pixel-side stages count in pixel clocks, so at 10 MHz the report
+       latency is about 204 cycles.
+     - minor
+     - One pixel clock stage at most after the pad register. The bound holds
+       down to 12.5 MHz.
+     - ``+test=workload`` (latency figure)
+     - planned
+   * - R13
+     - The plan credited the lockup latch with half a shift cycle of hold, but
+       the launching clock is high for only 5 ns of its 40.
+     - minor
+     - The figure is corrected to 5 ns. No design change.
+     - scan shift simulation (crossings)
+     - planned
+   * - S1
+     - A tile of mean 100 and deviation 4 at k = 4 sees its level rise to 130.
+       Each pixel enters as 100, the deviation decays, and the tile stays
+       foreground and hides its beacon. A table that starts at zero locks the
+       same way.
+     - serious
+     - Seed windows after ``rst_n``, a ``WIN_SIZE`` write or ``RESEED``, a
+       reseed after three mostly clipped windows, and ``DEV_FLOOR``.
+     - ``+test=background`` (level step, zero table)
+     - planned
+   * - S2
+     - At 25 MHz, ``spi_cs_n`` rises 20 ns after the last edge of a write and
+       resets the data before the core has taken them.
+     - serious
+     - The request, address and data are held in flops that only the chip reset
+       clears. The frame timing is stated.
+     - ``+test=spi`` (``spi_cs_n`` right after the last edge)
+     - planned
+   * - S3
+     - A record read during pass 1 of a 128-label window waits over 100 cycles
+       against 32 cycles of turnaround, and returns old data.
+     - serious
+     - SPI comes before both readout passes at the moment port. The worst wait
+       is 7 cycles and the answer is ready after 150 of 240 ns.
+     - ``+test=readout`` (record reads during both passes)
+     - planned
+   * - S4
+     - A pixel path reset at row 30 leaves labels, an open run and tile sums in
+       the core, and the next window joins them. With ``pix_fval`` still high
+       at the release, rows are counted from the wrong origin.
+     - serious
+     - The reset discards the incomplete window in stages 2 to 6, and the port
+       waits for ``pix_fval`` low.
+     - ``+test=pixreset``
+     - planned
+   * - S5
+     - After a merge, the host cannot tell merged spots from partial and older
+       records.
+     - serious
+     - Pass 2 sets ``valid`` on each root's merged record. ``LAST_LABELS`` gives
+       the label count and window number of the readable half.
+     - ``+test=readout`` (U-shaped spot, records against the model)
+     - planned
+   * - S6
+     - A bright pixel in row 0 makes a three-pixel label of zero weight in row
+       1, and the divide 0/0 puts a false spot at the far corner.
+     - serious
+     - A spot of zero weight is no candidate and is discarded before the
+       divide.
+     - ``+test=tracks`` (bright pixel on the border)
+     - planned

@@ -1,0 +1,1140 @@
+========================
+Serles-BTK specification
+========================
+
+Serles-BTK finds and tracks laser beacons for a laser communication terminal. It
+sits between the terminal's acquisition image sensor and its pointing
+controller. The host places a window of up to 256 columns by 64 rows on the
+sensor over SPI. In each window the chip corrects each pixel for dark offset
+and gain, finds bright spots against a background that it learns for each 8 x 8
+tile, labels the connected spots, sums their moments and updates up to
+``N_TRACKS`` beacon tracks. A short report of the tracks then leaves on a 16-bit
+port with a forwarded clock.
+
+The chip is one flat level in IHP SG13G2. The top module ``serles_btk`` holds the
+70 pads and one instance ``u_core`` of ``btk_core``. The core runs at 100 MHz at
+the slow corner (1.08 V, 125 C) and has about 32,000 cells and 11 SRAMs
+(estimate). ``N_TRACKS`` is 8, and can be set between 4 and 12 after the first
+full synthesis. What the host and the sensor see at the pins is given in the
+Serles-BTK interface specification.
+
+Because the chip is one flat level, there is no flat timing step across a
+hierarchy and no sharing of the IR-drop limit between levels.
+
+
+Data flow
+=========
+
+The core takes one pixel per core cycle and never stalls the sensor. The pixel
+clock runs at 80 MHz at most, and on average one core cycle in five carries no
+pixel. Cycle by cycle the bound is looser, because a pointer update that
+resolves one edge late can bring five pixels in a row. At 80 MHz there is at
+least one idle cycle in every six consecutive cycles. The other users of each
+SRAM take idle slots at a fixed priority below the pixel path (see Memories).
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 5 15 10 70
+
+   * - Stage
+     - Unit
+     - Clock
+     - Work
+   * - 1
+     - ``pix_port``
+     - pix_clk, clk_g0
+     - Pad registers, frame and line tracking, window crop, and a 16-entry
+       asynchronous FIFO into the core.
+   * - 2
+     - ``correction``
+     - clk_g0
+     - Dark offset and gain from the maps.
+   * - 3
+     - ``spot_filter``
+     - clk_g0
+     - 3 x 3 sum over the line buffer on the window interior.
+   * - 4
+     - ``background``
+     - clk_g0
+     - Threshold and weight from the tile table, tile statistics and their
+       write-back.
+   * - 5
+     - ``labeler``
+     - clk_g1
+     - 8-connected single-pass labeling with a 128-entry equivalence table.
+   * - 6
+     - ``moments``
+     - clk_g1
+     - Run sums, merged into the run's label record by read-modify-write.
+   * - 7
+     - ``readout``
+     - clk_g1
+     - After the window, one spot per root from its members' records, and a
+       second pass that writes the merged records back.
+   * - 8
+     - ``track_unit``
+     - clk_g2, clk_g3
+     - Centroid divide, size filter, association and alpha-beta update.
+   * - 9
+     - ``report``
+     - clk_g3
+     - Header and six words per active track, one word every two core cycles.
+
+The interior of a window is rows 1 to H-2 and columns 1 to W-2. Only interior
+pixels are labeled. All pixels of the window enter the tile statistics.
+
+A window is *complete* when ``moments`` has written its last record, which is
+also when ``readout`` starts. A pixel path reset or an abort marker before that
+point discards the window. After it, the window's readout, track update and
+report always run to the end.
+
+
+Units
+=====
+
+pix_port
+--------
+
+On the pixel clock, ``pix_fval``, ``pix_lval`` and ``pix_data[11:0]`` enter pad
+registers. A frame starts when ``pix_fval`` rises. The row counter counts lines
+(``pix_lval`` high within ``pix_fval``) and the column counter counts pixels in
+the line, both 12 bits and stopping at 4095. The window registers (``WIN_COL``,
+``WIN_ROW`` and ``WIN_SIZE``) are committed together by a write of ``WIN_SIZE``.
+The committed set is latched at the frame start and holds for the whole frame.
+The crop stage writes each window pixel with its markers into the FIFO. It is
+the one pix_clk stage between the pad registers and the FIFO write.
+
+The FIFO has 16 entries of 16 bits: the pixel and the markers ``sow`` (first
+pixel of the window), ``eol`` (last pixel of a window row), ``eow`` (last pixel
+of the window) and ``abort``. The write and read pointers are 5-bit Gray codes,
+each crossing through a two-flop synchronizer. The read side takes an entry in
+the first cycle in which it is visible and drives the pixel stream ``px_valid``,
+``px_data[11:0]``, ``px_sow``, ``px_eol``, ``px_eow`` and ``px_abort``. Because
+the core reads faster than the sensor writes, the FIFO holds a few entries at
+most and cannot fill.
+
+When a frame or a line ends before the window is complete, the port writes one
+entry with only ``abort`` set. A frame that ends early is noticed at the next
+rise of ``pix_fval``, and a line that ends early at the fall of ``pix_lval``.
+The core stages treat ``px_abort`` like a pixel path reset for that window.
+After any reset of the pixel side, and while ``RUN`` is 0 or BIST runs, the port
+ignores the sensor. It starts again only after it has seen ``pix_fval`` low.
+
+correction
+----------
+
+The correction unit holds a register for the current map word. The word for
+columns 4q to 4q+3 is read in the cycle in which pixel 4q enters, and its data
+are registered at the next edge, since the 1024 x 64 macro needs about 7.3 ns
+from the clock to its output at the slow corner (estimate). A 12 x 8 multiplier,
+a shift and a clamp follow. The unit drives the corrected stream ``cp_valid``,
+``cp_value[11:0]``, ``cp_col[7:0]``, ``cp_row[5:0]``, ``cp_sow``, ``cp_eol`` and
+``cp_eow``.
+
+spot_filter
+-----------
+
+The line buffer holds the corrected values of the two previous rows at each
+column. With the current row and a 3 x 3 register window, the unit forms the
+16-bit sum S for each interior pixel. It drives the centre stream ``sf_valid``,
+``sf_sum[15:0]``, ``sf_value[11:0]``, ``sf_col``, ``sf_row``, ``sf_first``,
+``sf_eol`` and ``sf_eow``. The centre beat of pixel (r, c) leaves when pixel
+(r+1, c+1) has entered. The first interior beat of a window therefore follows
+its pixel (2, 2).
+
+background
+----------
+
+The background unit compares each 3 x 3 sum with nine times the threshold of
+its tile, forms the weight, and keeps 32 tile accumulators for the current tile
+row. An accumulator holds ``sum_p`` (18 bits), ``sum_d`` (18 bits) and
+``n_clip`` (7 bits). The word of the tile in use is read from the table once in
+each 8 columns of each row. A finished tile is written back during the eight
+columns in which its accumulator is reused by the next tile row, and the last
+tile row is written back after the window's last pixel.
+
+A pixel above the threshold enters the accumulators as the tile's current mean.
+Otherwise a steady beacon would raise the mean and deviation of its own tile
+until it fell below its threshold. A tile can then lock when the true level
+rises above the threshold, because each pixel then enters as the old mean. To break
+this, a tile is seeded from its raw pixels in a seed window and after three
+windows in which most of it was clipped, and the deviation has a floor
+(``DEV_FLOOR``).
+
+The unit drives the label input ``bg_valid``, ``bg_fg``, ``bg_weight[11:0]``,
+``bg_col``, ``bg_row``, ``bg_first``, ``bg_eol`` and ``bg_eow``.
+
+labeler
+-------
+
+The labeler keeps the equivalence table in flops (128 entries of 7 bits, entry l
+is the root of label l) and ``label_count[7:0]`` (0 to 128). The table is kept
+fully compressed. A merge reads the two candidate roots through two 128-to-1
+multiplexers, compares them and rewrites every entry equal to the larger root in
+the same cycle, so the next pixel sees the union. This loop is one of the three
+critical paths (about 5 ns at slow, estimate). Previous-row labels come from the
+label RAM.
+
+The unit drives ``lb_valid``, ``lb_fg``, ``lb_label[6:0]``, ``lb_drop``,
+``lb_run_new``, ``lb_run_end``, ``lb_weight[11:0]``, ``lb_col[7:0]``,
+``lb_row[5:0]`` and ``lb_eow``. It offers ``eq_table``, ``label_count``,
+``lb_overflow``, ``lb_window_active`` and ``lb_dropped`` to ``readout``.
+
+The labeler also applies the drop rule. When the first interior beat of a window
+(``bg_first``) arrives while the previous window's readout (either pass) or its
+report is still busy, the whole window is dropped. It allocates no label, writes
+no record and gives no spot, track update or report, and ``STATUS[3]`` is set.
+The background unit still accumulates the dropped window and writes it back. The
+equivalence table and label count of a window in readout are left alone by a
+dropped window and by a pixel path reset.
+
+moments
+-------
+
+The moment unit sums each run in flops: count (8 bits), weight (20), first
+moments in x and y (28, 26), second moments in x, y and xy (36, 32, 34) and the
+bounding box. These widths hold a run of 254 pixels of weight 4095. At the run's
+end the sums go into a one-entry queue and from there into the record of the
+label that the run carries. A run that allocated its label writes the record
+(one slot). Any other run reads the record and writes the sum in the next cycle
+(two slots), which puts the 5.2 ns clock-to-output of the 256 x 64 macro
+(estimate), a 40-bit add and the write-data setup into one cycle. A run can end
+every second pixel. When a read follows a write of the same label, the written
+data are forwarded.
+
+readout
+-------
+
+Pass 1 starts when the window is complete. It walks the roots in ascending order.
+For each root, a 128-bit match vector (table entry equal to the root) and a
+priority encoder select the members, one record read per cycle with no bubble
+between roots, and the sums go straight to the track unit as one spot:
+``sp_valid``, ``sp_count[12:0]``, ``sp_sat``, ``sp_weight[23:0]``,
+``sp_mx[31:0]`` and ``sp_my[29:0]``. After the last root, ``sp_end`` pulses
+with ``sp_roots[7:0]`` and ``sp_overflow``, also for a window with no spot.
+
+Pass 2 starts on ``rpt_first_word``, when the first word of the window's report
+has left. For each root in ascending order it reads the members again, sums all
+fields and writes the merged record to the root with ``valid`` set. The other
+labels' records keep ``valid`` at 0 from their first write. When pass 2 ends,
+the window's half of the moment SRAMs becomes the readable half, and its label
+and spot counts appear in ``LAST_LABELS`` in the same cycle.
+
+track_unit
+----------
+
+The centroid divider is a restoring divider with one quotient bit a stage (40-bit
+dividend, 24-bit divisor, 16-bit quotient) that takes one spot per cycle. The
+track unit has ``N_TRACKS`` association units in parallel, each holding one
+track. Units 0 to ``N_TRACKS``/2-1 run on ``clk_g2``, and the divider and the
+other units on ``clk_g3``. After the window's association, conflicts
+are resolved and the alpha-beta update runs, then ``tr_done`` pulses. The report
+reads the tracks through ``tr_sel[3:0]``. While ``rpt_busy`` is high, the track
+unit holds the next update.
+
+report
+------
+
+The report unit builds the words and launches them from falling-edge flops at
+the east pads. ``rpt_clk`` comes from a divide-by-2 flop on ``clk_g3`` beside
+the same pads. A word is launched on the falling edge of ``clk`` that follows a
+rising edge of ``rpt_clk``. The unit pulses ``rpt_first_word`` when word 0 has
+left and holds ``rpt_busy`` from ``tr_done`` to its last word.
+
+spi_slave and regfile
+---------------------
+
+The shift side of the SPI slave runs on ``spi_clk_g``. It takes the header, and
+for each word to be read or written it posts a request. The request, address and
+write data are held in flops that only the chip reset clears. A frame may then
+end right after the last bit of a write. On the core side (``clk_g3``) the request
+is synchronized through two flops and passed to ``regfile`` on the bus
+``bus_req``, ``bus_write``, ``bus_space[1:0]``, ``bus_addr[12:0]`` and
+``bus_wdata[31:0]``. The answer (``bus_ack``, ``bus_rdata[31:0]``) is held in a
+core register, and an acknowledge toggle returns through two ``spi_sck`` flops.
+``regfile`` serves space 0 itself and passes spaces 1 to 3 to the map client in
+``correction``, the record client in ``moments`` and the table client in
+``background``. Each client answers within 16 core cycles of its request.
+
+The SPI side posts a request on the last rising edge of each write word, on edge
+16 of a read frame (the header's last bit) for word 0, and on the edge that
+launches the first bit of word i for word i+1. Requests are therefore at least
+8 ``spi_sck`` periods (320 ns at 25 MHz) apart.
+
+bist_seq and collars
+--------------------
+
+One sequencer on ``clk_g3`` runs March C- on all 11 macros at once. A collar
+beside each macro drives its BIST port, compares the read data one cycle after
+each read with the expected value and keeps a sticky fail flag. The sequence and
+its use are in the interface specification (Memory BIST).
+
+test_ctrl
+---------
+
+``test_ctrl`` holds the four group clock gates and the two copies for the pixel
+and SPI domains, the two-bit shift phase counter, the clock muxes for test mode,
+the reset synchronizers and their test-mode bypass. SRAMs, clock gates, clock
+muxes, synchronizers and lockup latches stand behind the wrappers
+``btk_sram_1p``, ``btk_sram_2p``, ``btk_clkgate``, ``btk_clkmux``, ``btk_sync``
+and ``btk_reset_sync`` and a lockup latch wrapper.
+
+
+Arithmetic
+==========
+
+The reference model and the RTL agree bit for bit on these formulas. Shifts
+``>>`` are logical, ``>>>`` is arithmetic and rounds towards minus infinity (the
+floor of the quotient by a power of two). A division is the floor of the exact
+quotient.
+
+Correction
+----------
+
+Pixel (r, c) of the window uses map m = r / 16, word w = 64 (r mod 16) + c / 4 and
+lane j = c mod 4::
+
+    dark = word[16j+7 : 16j]         gain = word[16j+15 : 16j+8]   (u1.7)
+    d    = max(0, raw - dark)
+    val  = min(4095, (d * gain) >> 7)                corrected value
+
+Spot filter
+-----------
+
+For an interior pixel::
+
+    S(r, c) = sum of val(r+i, c+j) for i, j in -1, 0, 1        (at most 36,855)
+
+Background
+----------
+
+Table word t holds ``mean = t[15:0]`` (u12.4), ``dev = t[29:16]`` (u12.2) and
+``clip = t[31:30]``. Tile (tr, tc) = (r / 8, c / 8) has index 32 tr + tc. A
+pixel uses the word of its tile as it stood when the window began::
+
+    mi  = mean >> 4
+    thr = min(4095, mi + ((K * dev) >> 4))          K in quarters, 0 to 63
+    fg  = S(r, c) > 9 * thr                          interior pixels only
+    w   = max(0, val(r, c) - mi)                     12 bits
+
+A tile is *seeded* when the window is a seed window or its ``clip`` is 3. For
+each of the 64 pixels of the tile (rows 0 to H-1, all columns)::
+
+    clipped = !seeded && val > thr
+    p       = clipped ? mi : val
+    sum_p  += p
+    sum_d  += |p - mi|
+    n_clip += clipped
+
+After the tile's last pixel::
+
+    sample_mean = sum_p >> 2                         u12.4
+    sample_dev  = sum_d >> 4                         u12.2
+    seeded:     mean' = sample_mean
+                dev'  = max(DEV_FLOOR, sample_dev)
+                clip' = 0
+    otherwise:  mean' = mean + ((sample_mean - mean) >>> BG_RATE)
+                dev'  = max(DEV_FLOOR, dev + ((sample_dev - dev) >>> BG_RATE))
+                clip' = (n_clip > 32) ? clip + 1 : 0
+
+A seed window is the first window after ``rst_n``, after a write of ``WIN_SIZE``
+or after a write of 1 to ``CTRL.RESEED``. It is the first window whose first
+pixel reaches the background unit after the event. The request stays pending
+until a window ends without an abort. A window that is aborted passes the seed
+on to the next one. A dropped window is seeded like any other. The
+foreground test in a seed window still uses the table as it stands, so after
+``rst_n`` the host loads the table before it relies on the first window's
+spots. Tiles outside the window are not touched. Tiles of an aborted window
+whose write-back had not completed keep their old words.
+
+Labeler
+-------
+
+Labels are allocated 0, 1, 2 and so on. For each interior fg pixel in raster
+order, the neighbours NW, N and NE lie in the previous row. Row 1 has no labeled
+neighbours, and columns 0 and W-1 are not labeled, whatever the label RAM
+holds.
+
+* The first pixel of a run collects the roots of its labeled neighbours. With
+  none, it allocates the next free label. Otherwise the run takes the smallest
+  of these roots, and when there are two different roots (NW and NE with N
+  unlabeled) they are merged.
+* Each later pixel of the run merges its root with the root of its NE neighbour
+  when that is another root.
+* A merge makes the smaller root the root of all labels of the larger root.
+* When 128 labels are in use, a run that needs a new label gets none. Its pixels
+  are dropped (``lb_drop``), ``lb_overflow`` is set for the window, and the run
+  merges nothing.
+
+Roots are therefore the smallest label of each connected set, and spots come out
+in ascending root order.
+
+Moments
+-------
+
+For each labeled fg pixel (x = column, y = row, window coordinates)::
+
+    count += 1      weight += w      mx  += w x      my  += w y
+    mxx   += w x x  myy    += w y y  mxy += w x y
+    xmin, xmax, ymin, ymax           bounding box
+
+Each sum saturates at its field's maximum, and ``count`` at 4096, where ``sat``
+is set. All terms are positive, so each field ends as min(maximum, exact sum)
+whatever the order of the runs. The first record write of a label in a window
+replaces the record and writes ``valid`` = 0. Later writes add.
+
+Readout
+-------
+
+A spot is the sum of its members' records with the same saturating rules and the
+bounding box as the minimum and maximum of the members' boxes. Its ``sat`` is the
+OR of the members' ``sat``, or its count reaching 4096. Pass 2 writes the same
+merged record, with ``valid`` = 1, to the root. Records of labels at or above
+``label_count`` keep older data.
+
+Track unit
+----------
+
+Positions are in 1/256 pixel in window coordinates. Each track holds ``active``,
+the prediction px, py (signed 18 bits), the velocity vx, vy (signed 16), the
+filtered position x, y (signed 18), ``misses[3:0]``, ``new`` and ``coast``.
+
+A spot is a candidate when ``weight`` is not 0, ``sat`` is 0 and ``SIZE_MIN`` <=
+count <= ``SIZE_MAX``. A spot of zero weight (for example from a bright pixel in
+row 0 seen only through the 3 x 3 sums of row 1) is discarded before the divide.
+For a candidate::
+
+    zx = (mx * 256) / weight            zy = (my * 256) / weight      (16 bits)
+
+Association runs in spot order. Each track active at the window's start keeps
+best_d, starting at 65536::
+
+    d = min(65535, |zx - px| + |zy - py|)
+    if d <= GATE and d < best_d: the track holds this spot, best_d = d
+
+On a tie the earlier spot stays. A candidate that lies within ``GATE`` of no
+track active at the window's start starts a new track at once in the lowest
+free slot, if there is one: x = px = zx, y = py = zy, vx = vy = 0, misses = 0,
+new = 1. A track started in this window takes no further spot. A candidate that
+lies within ``GATE`` of some track starts no track, even when another spot
+wins that track.
+
+After the stream, when several tracks hold the same spot, the one with the
+smallest d keeps it (equal d, the lower index keeps it). The others are treated
+as having no spot. Then each track active at the window's start is updated.
+With a spot z::
+
+    r  = z - p                                   signed 19 bits, x and y alike
+    x  = p + ((r * ALPHA) >>> 8)
+    v  = sat16(v + ((r * BETA) >>> 8))
+    p  = sat18(x + v)
+    misses = 0, coast = 0, new = 0
+
+Without a spot::
+
+    x = p
+    p = sat18(p + v)
+    misses = min(15, misses + 1), coast = 1, new = 0
+    the track becomes inactive when misses > MAX_MISSES
+
+``sat16`` and ``sat18`` clamp to the signed range. The report gives
+clamp(x, 0, 65535) and clamp(y, 0, 65535), and vx and vy as stored.
+``CTRL.TRACK_CLEAR`` makes all tracks inactive when no track update and no
+report is in progress, and waits for them otherwise.
+
+Window parameters
+-----------------
+
+``K``, ``BG_RATE``, ``DEV_FLOOR``, ``SIZE_MIN``, ``SIZE_MAX``, ``GATE``,
+``ALPHA``, ``BETA`` and ``MAX_MISSES`` are copied when a window's first pixel
+enters the correction unit. The window, its readout and its track update use the
+copy. A write during a window takes effect from the next one.
+
+
+Memories
+========
+
+Each macro sits behind a wrapper that ties A_DLY (and B_DLY) high and holds MEN
+low while ``scan_en`` is high. A read returns the word after the clock edge and
+holds it until the next read. In mode bist the collars drive the macro ports.
+
+.. list-table:: SRAM use
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - Instance
+     - Macro
+     - Group
+     - Contents
+   * - ``u_map0`` to ``u_map3``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - G0
+     - Map m holds window rows 16m to 16m+15. Word 64 (r mod 16) + q holds
+       columns 4q to 4q+3, lane j in bits [16j+15:16j] (gain high byte, dark
+       low byte).
+   * - ``u_linebuf``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - G0
+     - Address = column. Bits [11:0] hold row r-1 and bits [27:16] row r-2, the
+       other bits 0.
+   * - ``u_bgtable``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - G0
+     - Address = tile index 32 tr + tc. Mean, deviation and clip as in
+       Arithmetic.
+   * - ``u_labelrow``
+     - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - G1
+     - Address = column. Bits [6:0] hold the label of the pixel in the previous
+       row and bit 7 is set when it has one.
+   * - ``u_moment0`` to ``u_moment3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - G1
+     - Address {parity, label[6:0]}. ``u_moment`` k holds record bits
+       [64k+63:64k].
+
+The record of a window lies in the half given by bit 0 of the processed-window
+count that its report will carry. Dropped and aborted windows do not count, so
+the next window uses the same half.
+
+Access schedule
+---------------
+
+In each schedule the pixel path comes first. A lower user is granted, one cycle
+ahead, a slot in which no higher user wants the port. The correction knows a
+cycle ahead when a map read is due, and its reads are not delayed. A run end
+that arrives in a slot already granted to SPI waits one cycle in the one-entry
+queue of ``moments``, and the background's accesses have slack within each
+period of 8 columns.
+
+.. list-table:: Port users by priority
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - SRAM
+     - Users, highest first
+     - Slots
+     - Worst wait of SPI
+   * - each map
+     - 1. correction read, 2. SPI read or write (32-bit half, bit mask)
+     - One read in the cycle in which pixel 4q of a row of this map enters.
+     - 2 cycles
+   * - ``u_linebuf``
+     - port B read, port A write (no SPI)
+     - B reads column c+1 in the cycle pixel (r, c) enters (column 0 of the
+       next row after column W-1). A writes column c the cycle after.
+     - none
+   * - ``u_bgtable``
+     - 1. background, 2. SPI read or write
+     - In each 8 columns of a row, one read of the next tile's word. In the
+       first row of a tile row, also one read of the finished tile's word and
+       one write of its update. After the window, two slots for each tile of
+       the last tile row.
+     - 4 cycles
+   * - ``u_labelrow``
+     - port B read, port A write (no SPI)
+     - B reads column c+1 (the NE neighbour) in the cycle pixel (r, c) enters,
+       A writes column c the cycle after.
+     - none
+   * - moment SRAMs (one port for all four)
+     - 1. moments, 2. SPI read, 3. readout pass 1 or 2
+     - A run end takes one slot (new label) or a read and the next slot for the
+       write. Pass 1 reads one record a cycle. Pass 2 reads one record a cycle
+       and writes each root once.
+     - 7 cycles
+
+The two ports of a 2P macro do not address the same column in one cycle, and
+the macro's same-address behaviour is not used.
+
+Within a window a table read does not meet the write-back of the same tile,
+because tiles are written back only after their last read. Across windows the
+write-back of the last tile row of window k and the first reads of window k+1
+use the same words only when H = 8. Tile tc of that row is written within about
+2 tc + 8 cycles of the last pixel, and window k+1 reads it no earlier than its
+column 8 tc arrives. The sensor keeps ``pix_fval`` low for at least 16 pixel
+clocks between frames (200 ns at 80 MHz), which keeps the write-back ahead.
+
+The SPI waits follow from the idle-slot bound. At most five pixel beats come in
+a row, and runs end at least two beats apart. Two run-end jobs of two slots
+each can only follow each other without a gap when their beats are in
+consecutive cycles, so at most three jobs chain, which makes six busy slots.
+With the registered grant, an SPI read of a record waits at most seven cycles.
+A job loses at most one cycle to a granted SPI slot, and the jobs behind it
+then wait one cycle each, because they come at least two cycles apart. The
+queue therefore holds one job at most. During readout the pixel path
+writes no record (a window arriving then is dropped), and SPI waits one cycle
+at most.
+
+
+Clocks
+======
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns
+     - all
+   * - ``pix_clk``
+     - pad ``pix_clk``
+     - 12.5 to 80 ns
+     - func, bist
+   * - ``spi_sck``
+     - pad ``spi_sck``, runs only within a frame
+     - 40 ns or more
+     - func, bist
+   * - ``rpt_clk``
+     - divide-by-2 flop on ``clk_g3``, generated on port ``rpt_clk``
+     - 20 ns
+     - func, bist
+   * - ``shift_g0`` to ``shift_g3``
+     - the four group gates, edges {1 2 9}, {3 4 11}, {5 6 13}, {7 8 15} of
+       ``clk``
+     - 40 ns
+     - shift
+
+The three input clocks are asynchronous to each other. Each crossing is a
+two-flop synchronizer, a Gray pointer, or data held under a synchronized
+handshake. The lowest supported pixel clock is 12.5 MHz, which is where the
+report latency bound still holds (see Sizes and margins).
+
+.. list-table:: Clock groups
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Net
+     - Flops and macros
+   * - ``clk_g0``
+     - ``pix_port`` read side, ``correction``, ``spot_filter``, ``background``,
+       ``u_map0`` to ``u_map3``, ``u_linebuf``, ``u_bgtable``
+   * - ``clk_g1``
+     - ``labeler``, ``moments``, ``readout``, ``u_labelrow``, ``u_moment0`` to
+       ``u_moment3``
+   * - ``clk_g2``
+     - ``track_unit`` association units 0 to ``N_TRACKS``/2-1
+   * - ``clk_g3``
+     - ``track_unit`` divider and the other units, ``report`` and the
+       ``rpt_clk`` divider, ``spi_slave`` core side, ``regfile``, ``bist_seq``,
+       the collars' flags, the registers of ``test_ctrl``
+   * - ``pix_clk_g``
+     - ``pix_port`` pixel side: test_mode ? clk : pix_clk, then its own copy of
+       gate 0
+   * - ``spi_clk_g``
+     - ``spi_slave`` shift side: test_mode ? clk : spi_sck, then its own copy of
+       gate 3
+
+All six gated clocks come out of ``btk_clkgate`` cells. Functional clock gates
+(slgcp, test enable on ``scan_en``) sit below the group gates. In functional
+mode and in capture, the group gates pass all edges.
+
+
+Resets
+======
+
+All resets are active low and assert asynchronously. The chip reset and the
+pixel path reset are released through two-flop synchronizers of the domains
+they clear, and the SPI frame reset is released by ``spi_cs_n`` falling. In test
+mode the resets come straight from ``rst_n``.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 16 34 30 20
+
+   * - Reset
+     - Clears
+     - Leaves alone
+     - Least length
+   * - ``rst_n`` (chip)
+     - Everything: registers to their reset values, tracks, window count,
+       STATUS, BIST state, both sides of the FIFO, the SPI frame logic and its
+       held request, the shift phase counter. ``rpt_clk`` is held low.
+     - SRAM contents (kept, but not relied on)
+     - 200 ns low
+   * - ``CTRL.PIX_RESET`` (pixel path)
+     - The pixel side (``rst_pix_n``), the FIFO read side, and the window in
+       stages 2 to 6 if it is not complete: labels, runs, equivalence table,
+       tile accumulators, the run queue and the map word. A background
+       write-back in progress stops. ``STATUS[6]`` is set when a window is
+       discarded.
+     - Registers, tracks, window count, a complete window's readout, track
+       update and report, SPI access to all spaces, SRAM contents, the
+       pending seed
+     - 200 ns (always met, see below)
+   * - ``spi_cs_n`` high (SPI frame)
+     - Shift register, bit counter, header and turnaround state. ``spi_miso``
+       is released.
+     - The held request, which the core completes
+     - 40 ns high
+
+``rst_core_n`` is ``rst_n`` released through ``btk_reset_sync`` on ``clk``.
+``rst_pix_n`` is ``rst_n`` AND NOT ``PIX_RESET``, released through
+``btk_reset_sync`` on ``pix_clk_g``. The core reads the FIFO only while both
+sides are out of reset, and it learns that the pixel side is out of reset
+through a two-flop synchronizer of ``rst_pix_n`` on ``clk``. While
+``PIX_RESET`` is 1, the read side is held empty and its copy of the write
+pointer is cleared in each cycle, which discards the value that the
+asynchronous reset of the write pointer may leave in the synchronizer.
+
+The SPI frame logic is held in reset while ``spi_cs_n`` is high, while
+``rst_core_n`` is low, or while the port is not armed. The port is armed when
+the core, out of reset, has seen ``spi_cs_n`` high through a two-flop
+synchronizer. A frame that began before the chip reset ended is therefore
+ignored until ``spi_cs_n`` has been high. The frame logic leaves reset when
+``spi_cs_n`` falls, which the SPI timing places before the first clock edge, so
+no synchronizer on the idle ``spi_sck`` is needed.
+
+Least lengths
+-------------
+
+The logic clears within the pad and reset-tree delay (a few ns). We still
+require each reset to span two edges of the slowest clock of every domain that
+it clears, plus the core's synchronizer that watches that domain, so that the
+result does not depend on which flops clear directly and which through a
+synchronizer.
+
+* ``rst_n``: two pixel clocks at 12.5 MHz (160 ns), three core cycles for the
+  core's copy of ``rst_pix_n`` (30 ns) and the pads and trees (10 ns), which is
+  200 ns. The SPI domain has no running clock to wait for.
+* ``PIX_RESET``: the same 200 ns. It is set and cleared by two register writes
+  in two frames. Their last edges are at least 49 SPI periods apart (a frame of
+  48 clocks and 40 ns of ``spi_cs_n`` high, 1.96 us at 25 MHz). The SPI
+  protocol therefore meets it in all cases.
+* ``spi_cs_n`` high: one SPI period at 25 MHz (40 ns). It covers the reset tree
+  of the frame logic and, after a chip reset, the three core cycles (30 ns)
+  that the arming synchronizer needs.
+
+Times after a reset
+-------------------
+
+* After ``rst_n`` rises, ``rst_core_n`` is released within three core edges (30
+  ns). Arming needs at most three more (30 ns), and the pad and tree about 10
+  ns more. Add 10 ns for the ``spi_cs_n`` input path, and the least time from
+  the rise of ``rst_n`` to the first fall of ``spi_cs_n`` is 80 ns.
+* The pixel side is released within three pixel clocks (240 ns at 12.5 MHz) and
+  seen by the core within three core cycles more. ``RUN`` is 0 after the reset,
+  so the port takes no frame before the host sets it.
+* A write takes effect in the core at most 210 ns after the last ``spi_sck``
+  edge of its word (21 core cycles, see the SPI turnaround budget). A frame
+  whose ``pix_fval`` rises at least 500 ns after the last edge of the write that
+  clears ``PIX_RESET``, sets ``RUN`` or writes ``WIN_SIZE`` is taken with the new
+  state: 210 ns for the write, 30 ns in the core and three pixel clocks at 12.5
+  MHz (240 ns). An earlier frame is ignored whole or taken whole.
+* ``spi_cs_n`` rises at least 20 ns after the last rising edge of ``spi_sck``,
+  stays high at least 40 ns, and falls at least 20 ns before the first rising
+  edge of the next frame.
+
+
+Modes
+=====
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 64
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Behaviour
+   * - func
+     - 0
+     - 0
+     - Normal operation, BIST idle.
+   * - shift
+     - 1
+     - 1
+     - The group gates open in turn. Each group shifts at 25 MHz, 10 ns
+       after the group before it. SRAMs are disabled.
+   * - capture
+     - 1
+     - 0
+     - The phase counter is held at 0 and all groups take each ``clk`` edge.
+   * - bist
+     - 0
+     - 0
+     - BIST enable at 1. The collars drive the macro ports, the functional memory
+       ports are idle and the pixel port ignores the sensor.
+
+In test mode ``clk`` carries the test clock (100 MHz in shift), the pixel and
+SPI domains run on ``clk`` through their muxes, and the resets come from
+``rst_n``.
+
+
+Scan
+====
+
+The core is full scan with the kit's sdfrbp flops in four chains from
+``scan_in[3:0]`` to ``scan_out[3:0]``. G0 is the front end (``pix_port`` to
+``background``), G1 the labeler, moments and readout, G2 the first half of the
+track units, and G3 the other track units, the divider, report, SPI, registers,
+BIST and test control.
+
+In shift, the two-bit phase counter on ``clk`` opens gate g only in phase g. The
+first ``clk`` rising edge after ``scan_en`` rises pulses G0, the next G1, then G2,
+G3, G0 and so on. The counter counts only while ``scan_en`` is high and is held
+at 0 otherwise, so every unload starts with G0 whatever the number of capture
+edges. A shift is a multiple of four ``clk`` cycles.
+
+Each chain takes a quarter of every group, in the order G3, G2, G1, G0 from
+``scan_in`` to ``scan_out``, and is stitched by location within each segment.
+Chain lengths differ by four flops at most. In each frame of four edges the
+capturing group pulses 10 ns before the launching group, so each crossing has 10
+ns of hold. A lockup latch (dllrq, transparent while the launching group's clock
+is low) at each of the three crossings of a chain adds the 5 ns high phase of
+the launching clock. A chain must never cross from a group to a later one,
+because the capturing flop would then take the new value and a bit would be lost.
+
+The 17 falling-edge report launch flops (``rpt_data[15:0]`` and ``rpt_valid``)
+are in G3. They capture at the falling edge of the G3 pulse, so each must come
+before the rising-edge flops of its segment, which puts them at the head of
+their chains (5, 4, 4 and 4). No chain ends on the first stage of a
+synchronizer.
+
+Only these stay out of the chains: the two flops of the shift phase counter and
+the twelve lockup latches. The latches inside the clock gate cells are not
+flops.
+
+
+Floorplan and clocking
+======================
+
+The data flow runs from the south-west corner, where the sensor and both clock
+pads are, east to the report pads::
+
+            north pads: SPI, reset, irq, test, BIST
+  +-----------+------------------------------------------+
+  | map3  R0  | SPI, registers, BIST sequencer   (G3)    |
+  |  channel  |                                          |
+  | map2  MX  |     track unit, divider          (G2,G3) |  east pads:
+  |-----------|                                          |  report port,
+  | map1  R0  | labeler RAM    moment SRAMs in two       |  rpt_clk in
+  |  channel  |   (G1)         facing pairs    (G1)      |  the middle
+  | map0  MX  | line buffer   bg table         (G0)      |
+  +-----------+------------------------------------------+
+   SW corner: clk, pix_clk, sensor pads (G0)
+
+An SRAM has all its pins on one edge (the bottom edge in R0). The maps (784 x
+336 um) form a west column of two facing pairs, each pair sharing a logic
+channel of about 130 um. The column is about 1,610 um tall. The pixel port,
+FIFO and correction sit in the lower channel next to the sensor pads. The line
+buffer (703 x 137 um) and the background table (417 x 119 um) lie along the
+south edge with their pins up, under the filter and background logic. The moment
+SRAMs (784 x 119 um) are two facing pairs in the centre with the moment and
+readout logic between them, and the track unit fills the east half up to the
+report pads. No macro is rotated by 90 degrees.
+
+.. list-table:: Pads
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Edge
+     - Signal pads
+     - Supply pads
+   * - South (west end)
+     - ``clk``, ``pix_clk`` at the corner, ``pix_fval``, ``pix_lval``,
+       ``pix_data[5:0]``
+     - VDD, VSS, IOVDD, IOVSS
+   * - West (south end)
+     - ``pix_data[11:6]``
+     - VDD, VSS
+   * - East (centre)
+     - ``rpt_data[15:0]``, ``rpt_valid``, ``rpt_clk`` in the middle, all 18
+       contiguous
+     - 2 VDD, 2 VSS, 2 IOVDD, 2 IOVSS, half at each end of the group
+   * - North
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``rst_n``,
+       ``irq``, ``test_mode``, ``scan_en``, ``scan_in[3:0]``,
+       ``scan_out[3:0]``, ``bist_done``, ``bist_fail``
+     - VDD, VSS, IOVDD, IOVSS
+
+That is 52 signal pads, 10 core supply pads and 8 I/O supply pads. Each report
+launch flop and the ``rpt_clk`` divider sit at their pad on one short
+balanced branch of the G3 tree. Signals route on Metal1 to Metal5. The grid is
+a core ring and a mesh on TopMetal1 and TopMetal2, with Metal5 straps across each
+macro's Metal4 supply pins tied up to TopMetal1.
+
+The clock enters at the corner and runs on a buffered Metal5 trunk with a
+double-width rule to the core centre, and from there to the four group gates
+near their regions. SRAM clock pins hang on their region's tree. The pixel and
+SPI trees are balanced to G0 and G3. In shift they pulse with their group, and
+in capture they meet the 0.6 ns skew.
+
+
+Sizes and margins
+=================
+
+Report latency
+--------------
+
+The latency runs from the pixel clock edge that carries the window's last pixel
+to the ``rpt_clk`` edge at which the receiver takes word 0. The budgets below
+are limits for each unit. N is the window's label count.
+
+.. list-table:: Latency budget, worst case
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Segment
+     - Budget
+     - Contents
+   * - pixel side
+     - 2 T_pix
+     - pad register, crop stage, FIFO write
+   * - FIFO crossing
+     - 5 cycles
+     - two-flop pointer synchronizer with one late edge, read, one cycle of
+       bunching
+   * - correction
+     - 4 cycles
+     - map read, register, multiply, clamp
+   * - spot_filter
+     - 3 cycles
+     - column and row sums
+   * - background
+     - 2 cycles
+     - compare, weight
+   * - labeler
+     - 2 cycles
+     - merge, output
+   * - moments
+     - 3 cycles
+     - queue, read, add and write
+   * - readout pass 1
+     - N + 5 cycles
+     - one record a cycle, summing pipeline, ``sp_end``
+   * - divider, association, conflicts
+     - 24 cycles
+     - 18 divider stages after the last spot, 3 association, 3 conflicts
+   * - track update
+     - 4 cycles
+     - alpha-beta, ``tr_done``
+   * - report
+     - 4 cycles
+     - word register, wait for ``rpt_clk``, launch, receiver edge
+   * - total
+     - 2 T_pix + (56 + N) cycles
+     - 2 T_pix + 184 cycles at N = 128
+
+The bound of 200 cycles then holds when::
+
+    2 T_pix + 184 T_clk <= 200 T_clk   so   T_pix <= 80 ns
+
+The lowest pixel clock at which the bound holds is 12.5 MHz. At 80 MHz the worst
+case is 186.5 cycles, with 13 to spare. An SPI read of a record takes one slot
+of pass 1, and pass 1 (at most 133 cycles, 33 SPI periods) can meet at most two
+SPI requests. With contention the worst case at 80 MHz is therefore 189 cycles.
+
+Least gap between windows
+-------------------------
+
+The gap G runs from the pixel clock edge of window k's last pixel to the edge
+of window k+1's first pixel. Window k+1 is processed when its first interior
+beat reaches the labeler after window k's readout passes and report have ended.
+Its first interior beat follows its pixel (2, 2), which comes 2 P_L + 2 pixel
+clocks after its first pixel, with P_L the sensor line period in pixel clocks
+(at least W + 1).
+
+Window k ends its busy time at most::
+
+    first word    2 T_pix + (184 + 2) T_clk       with two SPI reads in pass 1
+    pass 2        N + R accesses (R roots) <= 2N, 5 cycles of pipeline, 3 SPI reads
+                  <= 2N + 8 = 264 cycles
+    report        4 + 12 N_TRACKS = 100 cycles (148 at 12 tracks), inside pass 2
+    busy end      2 T_pix + 450 T_clk = 2 T_pix + 4.5 us
+
+Window k+1's first interior beat passes at least the same 2 T_pix of pixel side,
+so it is processed for certain when::
+
+    G >= 4.5 us - (2 P_L + 2) T_pix
+
+For the shortest sensor line (P_L = W + 1)::
+
+    G_min = 4.5 us - (2 W + 4) T_pix
+
+.. list-table:: Least gap G_min for P_L = W + 1
+   :header-rows: 1
+
+   * - W
+     - 8
+     - 32
+     - 64
+     - 128
+     - 184 and more
+   * - 80 MHz
+     - 4.25 us
+     - 3.65 us
+     - 2.85 us
+     - 1.25 us
+     - none
+   * - 12.5 MHz
+     - 2.90 us
+     - none
+     - none
+     - none
+     - none
+
+"None" means that any frame sequence that meets the sensor protocol is
+processed. A window whose first interior beat arrives earlier is dropped whole.
+Between the bounds the outcome depends on the label count and on clock phases,
+and ``STATUS[3]`` and the missing report show which it was. The window is
+dropped for certain when its first interior beat reaches the labeler before the
+least busy time of window k, at least N reads of pass 1 and N + 1 accesses of
+pass 2. The beat reaches the labeler at most 14 cycles after the pixel side::
+
+    dropped when   G < (2N - 13) T_clk - (2 P_L + 2) T_pix
+
+For example W = 32, P_L = 33 and N = 128 at 80 MHz give G_min = 3.65 us, and a
+drop for certain below 1.58 us.
+
+SPI read turnaround
+-------------------
+
+A read frame has 8 turnaround clocks between the header and the first data bit.
+The header's last bit is taken on rising edge 16, and word 0 is loaded into the
+shift register on edge 24, which launches its bit 31 for the master's sample on
+edge 25. At 25 MHz that is 8 x 40 = 320 ns::
+
+    edge 16, request posted                                   0 ns
+    two-flop synchronizer on clk, three edges worst          30 ns
+    regfile to client                                        10 ns
+    client: wait 7, read 1, register 1, answer 1           100 ns   (limit 160 ns)
+    result register and acknowledge toggle                   10 ns
+    answer ready                                            150 ns   (limit 210 ns)
+    acknowledge must reach the first spi_sck flop at edge 22   240 ns
+    load at edge 24                                         320 ns
+
+The worst moment-port wait (7 cycles, see Memories) leaves 90 ns of margin, and
+the client limit of 16 cycles leaves 30 ns. SPI comes before both readout passes
+at the moment port, and neither pass can hold a read back.
+
+Record fields
+-------------
+
+The weight is at most 4095 and a record counts at most 4096 pixels before
+``sat`` is set. With x at most 254 and y at most 62, no field of an unsaturated
+record can overflow.
+
+.. list-table:: Record field bounds
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Largest sum of 4096 pixels
+     - Field maximum
+   * - count
+     - 13
+     - 4,096
+     - 8,191
+   * - weight
+     - 24
+     - 16,773,120
+     - 16,777,215
+   * - mx
+     - 32
+     - 4,260,372,480
+     - 4,294,967,295
+   * - my
+     - 30
+     - 1,039,933,440
+     - 1,073,741,823
+   * - mxx
+     - 40
+     - 1,082,134,609,920
+     - 1,099,511,627,775
+   * - myy
+     - 36
+     - 64,475,873,280
+     - 68,719,476,735
+   * - mxy
+     - 38
+     - 264,143,093,760
+     - 274,877,906,943
+   * - bounding box
+     - 8, 8, 6, 6
+     - 254, 254, 62, 62
+     - 255, 255, 63, 63
+
+With ``sat`` and ``valid`` the record uses 243 of its 256 bits. The centroid is
+at most 254 x 256 = 65,024, which fits 16 bits.
+
+Die size
+--------
+
+The macros take 1.63 mm2 (four maps of 0.264 mm2, four moment SRAMs of 0.093
+mm2, the line buffer 0.096, the label RAM 0.058 and the table 0.049). The cells
+take about 0.9 mm2 after the clock tree and repair (estimate)::
+
+    core area  = (1.63 + 0.9) / 0.53 = 4.78 mm2     core side about 2,190 um
+    die side   = core + 2 x 337 um = about 2,860 um, planned as 2,900 um
+
+The 337 um on each side are the core ring (17 um), the pad cells (180 um), the
+bond pads (70 um) and the seal ring with its offset (70 um). An edge of 2,900 um
+between two 180 um corner cells holds (2,900 - 360) / 80 = 31 pad slots of 80
+um. The core is set at RTL freeze from the measured cell area.
+
+Clock insertion
+---------------
+
+The core clock must reach each sink within 3.5 ns of the pad, with 0.6 ns of
+skew, in every mode.
+
+.. list-table:: Insertion budget (estimate)
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - pad
+     - 0.4 ns
+   * - Metal5 trunk to the core centre
+     - 1.0 ns
+   * - group gates
+     - 0.6 ns
+   * - region tree
+     - 0.8 ns
+   * - total
+     - 2.8 ns, 0.7 ns under the limit
+
+IR drop
+-------
+
+The limit is 2% per rail at 1.25 times the heavier of two loads: a full window
+of dense spots at an 80 MHz pixel clock, and continuous shift at 50% toggle.
+Static drop is linear in the current, so the limit at the load itself is 2% /
+1.25 = 1.6%, or 19.2 mV on each of VDD and VSS at 1.2 V. In shift only one
+group clocks in each cycle and the SRAMs are disabled, while the dense window
+clocks all groups and runs the line buffer, label RAM, maps and moment SRAMs,
+so the dense window is expected to be the heavier load. Both are measured. The
+five VDD and five VSS pads are spread over all four edges.
+
+Port budgets
+------------
+
+.. list-table:: Port margins at the slow corner (estimate)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Budget
+     - Margin
+   * - pixel inputs
+     - 5.0 ns of 12.5 ns after the rising edge of ``pix_clk``
+     - About 7 ns of setup. The pixel tree is balanced to G0 (about 3 ns), so
+       the inputs need about that much added delay for hold.
+   * - report outputs
+     - 9 ns of 20 ns before the rising edge of ``rpt_clk``
+     - Data launched 5 ns after ``rpt_clk`` rises. The pad paths of data and
+       clock cancel, so 20 - 5 - 9 - 0.3 - 0.5 (OCV) leaves 5.2 ns of setup,
+       and 5 - 0.05 - 0.5 leaves 4.4 ns of hold.
+   * - ``spi_miso``
+     - 14 ns of 40 ns before the next rising edge of ``spi_sck``
+     - Launched on the rising edge after the master's sample, so the path from
+       the clock pin has 26 ns (about 9 ns used). Its least clock-to-pin delay
+       at the fast corner, about 2 ns, is the master's hold.
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 14 ns of 40 ns after the falling edge of ``spi_sck``
+     - 6 ns to the sampling edge, plus the SPI tree's insertion.

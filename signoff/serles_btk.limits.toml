@@ -1,0 +1,175 @@
+# Serles-BTK chip: the specification's limits for sign-off
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size is about 32,000 cells; this is a ceiling of twice that
+cells = 64000
+
+# slow for setup, fast for hold, typical for power and clock slew
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+# The target is 2% per rail at 1.25 times the heavier load. Static drop is
+# linear in current, so at the workload's own power that is 2.0 / 1.25.
+[limits]
+ir_drop_pct = 1.6
+
+[timing]
+max_delay_ns = 10.0
+
+# Core clock, one entry a mode; the shift test clock on the same pin runs at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "clk"
+modes = ["bist"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+# Staggered shift groups, 25 MHz each
+[[timing.clock]]
+name = "shift_g0"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "shift_g1"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "shift_g2"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "shift_g3"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+# Sensor, host and report clocks
+[[timing.clock]]
+name = "pix_clk"
+modes = ["func", "bist"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "spi_sck"
+modes = ["func", "bist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "rpt_clk"
+modes = ["func", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.3]
+
+# Board side of every pad
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_8"
+load_ff = 5000
+
+# Sensor port, against the forwarded pixel clock at its pin
+[[timing.port]]
+name = "pix_data*"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+against = "pin"
+
+[[timing.port]]
+name = "pix_fval"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+against = "pin"
+
+[[timing.port]]
+name = "pix_lval"
+modes = ["func", "bist"]
+input_ns = [0.0, 5.0]
+against = "pin"
+
+# Report port, against the forwarded report clock at its pin
+[[timing.port]]
+name = "rpt_data*"
+modes = ["func", "bist"]
+output_ns = [0.0, 9.0]
+against = "pin"
+
+[[timing.port]]
+name = "rpt_valid"
+modes = ["func", "bist"]
+output_ns = [0.0, 9.0]
+against = "pin"
+
+# Host SPI
+[[timing.port]]
+name = "spi_mosi"
+modes = ["func", "bist"]
+input_ns = [0.0, 14.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func", "bist"]
+input_ns = [0.0, 14.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["func", "bist"]
+output_ns = [0.0, 14.0]
+against = "pin"
+
+# Throughput: pixels taken per 1000 core cycles in which the input FIFO held one
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+# First report word after the window's last pixel, in core cycles
+[[goal]]
+figure = "bench_report_latency_cycles"
+max = 200
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# filled chip
+[decks]
+density = true
