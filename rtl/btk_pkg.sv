@@ -2,7 +2,7 @@
 package btk_pkg;
 
   // sizing
-  localparam int N_TRACKS = 8;
+  localparam int N_TRACKS = 4;
   localparam int N_LABELS = 128;
   localparam int MAX_WIDTH = 256;
   localparam int MAX_HEIGHT = 64;
