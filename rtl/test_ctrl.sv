@@ -31,7 +31,7 @@ module test_ctrl (
   logic       pix_arst_n;
   logic       cs_high;
   logic       spi_armed;
-  logic       spi_chip_rst_n;
+  logic       spi_frame_rst_n;
 
   assign shift = test_mode & scan_en;
 
@@ -121,7 +121,9 @@ module test_ctrl (
     .rst_n      (rst_core_n)
   );
 
-  assign pix_arst_n = rst_n & ~pix_path_reset;
+  // The pixel path reset is a scan flop, so test mode keeps it off the
+  // synchronizer's own reset pins, or a shift pattern would clear them.
+  assign pix_arst_n = rst_n & ~(pix_path_reset & ~test_mode);
 
   btk_reset_sync u_pix_reset (
     .clk        (pix_clk_g),
@@ -149,13 +151,15 @@ module test_ctrl (
     end
   end
 
+  assign spi_frame_rst_n = ~spi_cs_n & spi_armed;
+
+  // In test mode the SPI shift logic takes rst_n alone, so spi_cs_n can't
+  // clear chain flops during shift.
   btk_clkmux u_spi_reset_mux (
-    .clk0   (spi_armed),
+    .clk0   (spi_frame_rst_n),
     .clk1   (rst_n),
     .select (test_mode),
-    .clk    (spi_chip_rst_n)
+    .clk    (rst_spi_n)
   );
-
-  assign rst_spi_n = ~spi_cs_n & spi_chip_rst_n;
 
 endmodule
