@@ -1,0 +1,36 @@
+# Tool commands of the flow: synthesis, layout, simulation and equivalence
+
+# Every step uses the same fixed thread count, so that runs repeat.
+THREADS ?= 8
+
+# synthesis
+SYNTH_TOOL := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
+  MACROS="$(MACROS)" RTL_FILES="$(RTL_FILES)" SDC=$(SYNTH_SDC) \
+  $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# layout: laypnr runs OpenROAD Tcl
+PNR_TOOL := laypnr
+PNR_RUN = THREADS=$(THREADS) $(PNR_TOOL) -exit
+
+# pictures and DEF reading by the open OpenROAD
+VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
+
+# simulation
+SIM_TOOL := poppy
+SIM_RUN = $(SIM_TOOL) sim --seed $(SEED)
+
+# scan shift simulation of the stitched netlist, given a file list
+SCAN_SIM_RUN = $(SIM_TOOL) sim --top scan_shift_tb -nospecify --threads $(THREADS) -f
+
+# equivalence: a reference without the scan outputs, then the job
+EQUIV_TOOL := eqcheck
+KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBERTY = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) \
+  --remove-port scan_out --threads $(THREADS)
+EQUIV_JOB_RUN = THREADS=$(THREADS) tclsh tools/equiv_job.tcl
+EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml
