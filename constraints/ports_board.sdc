@@ -1,0 +1,4 @@
+# Board side of every pad
+
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 5.0 [all_outputs]

@@ -1,0 +1,13 @@
+# Report port, against the forwarded report clock at its pin
+
+set report_outputs [get_ports {rpt_data[*] rpt_valid}]
+set_output_delay -clock rpt_clk -max 9.0 $report_outputs
+set_output_delay -clock rpt_clk -min 0.0 $report_outputs
+
+# A word is launched on the falling core clock edge 5 ns after rpt_clk rises
+# and then held for two core cycles. The receiver takes it at the next rising
+# edge of rpt_clk, 15 ns after the launch, and the next word leaves 5 ns after
+# that edge. Without these lines the timer would take the falling edge 5 ns
+# before that rpt_clk edge as the launch.
+set_multicycle_path -setup -start 2 -fall_from [get_clocks clk] -to [get_clocks rpt_clk]
+set_multicycle_path -hold -start 1 -fall_from [get_clocks clk] -to [get_clocks rpt_clk]
