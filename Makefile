@@ -1,0 +1,136 @@
+# Serles-BTK chip build
+
+TOP := serles_btk
+BUILD ?= build
+OUT ?= $(BUILD)/$(TOP)
+
+MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# sources in the order of design.json
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+MODES := func shift capture bist
+
+include tools/tools.mk
+
+SYNTH_DIR := $(OUT)/synth
+SYNTH_SDC := constraints/func.sdc
+LAYOUT_DIR := $(OUT)/layout
+EARLY_DIR := $(OUT)/early
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_SETUP := flow/setup.tcl tools/tools.mk
+
+.PHONY: synth floorplan place early check timing equiv scan ci clean FORCE
+.DELETE_ON_ERROR:
+
+# A stage is redone when the content of what it reads changes, not its date:
+# each stage depends on a list of hashes that is rewritten only when one of
+# them changes.
+define hash_inputs
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Each layout stage reads the last stage's database and writes its own.
+LAYOUT_RUN = TOP=$(TOP) MACROS="$(MACROS)" SDC=$(SYNTH_SDC) $(PNR_RUN)
+
+# synthesis
+synth: $(SYNTH_DIR)/synth.v
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk FORCE
+	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
+	$(hash_inputs)
+$(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(cells|registers|area|worst|total)' $(SYNTH_DIR)/results.txt
+
+# floorplan: die, pads, macros, scan flops and power grid
+floorplan: $(LAYOUT_DIR)/5_grid.odb
+
+$(LAYOUT_DIR)/1_floorplan.sha256: $(SYNTH_DIR)/synth.v flow/floorplan.tcl flow/pad_ring.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	NETLIST=$(SYNTH_DIR)/synth.v OUT_DB=$@ $(LAYOUT_RUN) flow/floorplan.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^floorplan:' $(@:.odb=.log)
+
+$(LAYOUT_DIR)/2_pads.sha256: $(LAYOUT_DIR)/1_floorplan.odb flow/pads.tcl flow/pad_ring.tcl $(FLOW_SETUP) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/2_pads.odb: $(LAYOUT_DIR)/2_pads.sha256
+	IN_DB=$(LAYOUT_DIR)/1_floorplan.odb OUT_DB=$@ $(LAYOUT_RUN) flow/pads.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(LAYOUT_DIR)/3_macros.sha256: $(LAYOUT_DIR)/2_pads.odb flow/macros.tcl $(FLOW_SETUP) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/3_macros.odb: $(LAYOUT_DIR)/3_macros.sha256
+	IN_DB=$(LAYOUT_DIR)/2_pads.odb OUT_DB=$@ $(LAYOUT_RUN) flow/macros.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+$(LAYOUT_DIR)/4_scan.sha256: $(LAYOUT_DIR)/3_macros.odb flow/scan_swap.tcl $(FLOW_SETUP) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/4_scan.odb: $(LAYOUT_DIR)/4_scan.sha256
+	IN_DB=$(LAYOUT_DIR)/3_macros.odb OUT_DB=$@ $(LAYOUT_RUN) flow/scan_swap.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^scan:' $(@:.odb=.log)
+
+$(LAYOUT_DIR)/5_grid.sha256: $(LAYOUT_DIR)/4_scan.odb flow/grid.tcl $(FLOW_SETUP) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/5_grid.odb: $(LAYOUT_DIR)/5_grid.sha256
+	IN_DB=$(LAYOUT_DIR)/4_scan.odb OUT_DB=$@ $(LAYOUT_RUN) flow/grid.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+
+# global placement, scan stitching, their DEF, netlist and a picture
+PLACED := $(LAYOUT_DIR)/7_stitch
+place: $(PLACED).def $(PLACED).png
+
+$(LAYOUT_DIR)/6_place.sha256: $(LAYOUT_DIR)/5_grid.odb flow/place.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/6_place.odb: $(LAYOUT_DIR)/6_place.sha256
+	IN_DB=$(LAYOUT_DIR)/5_grid.odb OUT_DB=$@ $(LAYOUT_RUN) flow/place.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep -E '^(worst slack|tns)' $(@:.odb=.log)
+
+$(LAYOUT_DIR)/7_stitch.sha256: $(LAYOUT_DIR)/6_place.odb flow/scan_stitch.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(LAYOUT_DIR)/7_stitch.odb: $(LAYOUT_DIR)/7_stitch.sha256
+	IN_DB=$(LAYOUT_DIR)/6_place.odb OUT_DB=$@ OUT_CHAINS=$(@:.odb=.chains) $(LAYOUT_RUN) flow/scan_stitch.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^stitch:' $(@:.odb=.log)
+
+$(PLACED).def: $(PLACED).odb flow/write_def.tcl
+	IN_DB=$< OUT_DEF=$@ OUT_NETLIST=$(@:.def=.v) $(LAYOUT_RUN) flow/write_def.tcl > $(@:.def=.def.log) 2>&1 || { tail -20 $(@:.def=.def.log); exit 1; }
+$(PLACED).png: $(PLACED).def flow/picture.tcl
+	IN_DEF=$< OUT_IMAGE=$@ MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(@:.png=.png.log) 2>&1 || { tail -20 $(@:.png=.png.log); exit 1; }
+
+# placed timing at the slow corner, one report a mode
+timing: $(foreach mode,$(MODES),$(PLACED).$(mode).timing)
+$(PLACED).%.timing: $(PLACED).odb flow/timing.tcl $(CONSTRAINTS)
+	MODE=$* IN_DB=$< TOP=$(TOP) MACROS="$(MACROS)" SDC=constraints/$*.sdc $(PNR_RUN) flow/timing.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+	grep -E '^(timing:|worst slack|tns)' $@
+
+# placed design against the floorplan and scan targets
+check: $(PLACED).odb flow/check_floorplan.tcl
+	IN_DB=$< $(LAYOUT_RUN) flow/check_floorplan.tcl
+
+# placed netlist against the RTL, scan held off
+EQUIV_DIR := $(OUT)/equiv
+equiv: $(EQUIV_DIR)/job.yaml
+	cd $(realpath $(EQUIV_DIR)) && $(EQUIV_RUN)
+$(EQUIV_DIR)/reference.v: $(RTL_FILES) tools/tools.mk
+	mkdir -p $(EQUIV_DIR)
+	$(EQUIV_REFERENCE_RUN) -o $@ $(RTL_FILES) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/reference.v $(PLACED).def tools/equiv_job.tcl
+	$(EQUIV_JOB_RUN) $(EQUIV_DIR) $(EQUIV_DIR)/reference.v $(PLACED).v $(SYNTH_DIR)/stages $(EQUIV_LIBERTY)
+
+# constraints and placement as the sign-off command judges them early
+early: $(PLACED).def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_DIR)
+
+# shift and capture through every chain of the stitched netlist
+scan: $(PLACED).def
+	SCAN_SIM_RUN="$(SCAN_SIM_RUN)" tests/scan/run_scan_shift.sh $(PLACED).v $(PLACED).chains $(OUT)/scan_shift
+
+# what continuous integration runs on every landing
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) place check equiv early
+
+clean:
+	rm -rf $(OUT)

@@ -1,0 +1,62 @@
+# Scan flops in place of the plain flops, before the power grid
+source flow/setup.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Each plain flop has a scan twin with the same pins and SCD, SCE beside.
+# The shift phase counter stays plain, since it must count through a shift.
+array set scan_twin {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set unscanned {u_core\.u_test_ctrl\.phase}
+
+# scan enable as it leaves its pad
+set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+if {$scan_enable eq "NULL"} {
+  error "scan: the scan_en pad drives no net"
+}
+
+# The scan twin has two pins more, so each flop is made anew under its own
+# name and with its own nets. Until the chains are stitched after placement,
+# each scan input holds the flop's own output, so a shift leaves every flop
+# as it is.
+set swapped 0
+set kept 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![info exists scan_twin($name)]} {
+    continue
+  }
+  if {[regexp $unscanned [$inst getName]]} {
+    incr kept
+    continue
+  }
+  set twin [$db findMaster $scan_twin($name)]
+  if {$twin eq "NULL"} {
+    error "scan: no master $scan_twin($name)"
+  }
+  set inst_name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
+      lappend nets [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block $twin $inst_name]
+  foreach {pin net} $nets {
+    [$flop findITerm $pin] connect $net
+  }
+  [$flop findITerm SCE] connect $scan_enable
+  [$flop findITerm SCD] connect [[$flop findITerm Q] getNet]
+  incr swapped
+}
+puts "scan: $swapped flops swapped, $kept kept plain"
+if {$swapped == 0} {
+  error "scan: no flop swapped"
+}
+
+write_db $::env(OUT_DB)

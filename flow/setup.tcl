@@ -1,0 +1,45 @@
+# Libraries, views and corners of the chip, read by every stage
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set macros $::env(MACROS)
+set_thread_count $::env(THREADS)
+
+# corners: slow for setup, fast for hold
+define_corners slow fast
+read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+foreach macro $macros {
+  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# Physical views, for a stage that starts from the netlist. Sign-off reads
+# the kit flow's LEFs, whose via rules differ from the kit's own, and takes
+# an SRAM's LEF from the kit where the flow has none.
+if {![info exists ::env(IN_DB)]} {
+  read_lef $platform/lef/sg13g2_tech.lef
+  read_lef $platform/lef/sg13g2_stdcell.lef
+  read_lef $platform/lef/sg13g2_io.lef
+  read_lef $platform/lef/bondpad_70x70.lef
+  foreach macro $macros {
+    if {[file exists $platform/lef/$macro.lef]} {
+      read_lef $platform/lef/$macro.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
+  }
+} else {
+  read_db $::env(IN_DB)
+}
+
+# wire values of the kit's flow
+source $platform/setRC.tcl
+
+# Signals stay on Metal1 to Metal5. Metal1 holds the cells' pins and rails,
+# so routes start on Metal2.
+set signal_layers Metal2-Metal5
+if {[info exists ::env(IN_DB)]} {
+  set_routing_layers -signal $signal_layers -clock $signal_layers
+}
