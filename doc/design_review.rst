@@ -56,9 +56,12 @@ row changes as its test or run lands.
        moment port.
      - serious
      - Both passes and the report end before the next window's first interior
-       pixel reaches the labeler. The least gap is 4.5 us - (2 P_L + 2) T_pix,
-       and an earlier window is dropped whole.
-     - ``+test=windows`` (windows at the least gap and below the drop bound)
+       pixel reaches the labeler, and an earlier window is dropped whole. The
+       least gap is (60 + N + B) x 10 ns - (2 P_L + 2) T_pix, with B the larger
+       of the report (2 + 12 A) and pass 2 (N + 2 R + 4), at most 5.76 us -
+       (2 P_L + 2) T_pix.
+     - ``+test=windows`` (windows at the least gap, inside the band and below
+       the drop bound, with N = R = 128)
      - planned
    * - R5
      - One bright pixel settles its tile at mean 9B + 0.14P and deviation
@@ -72,9 +75,14 @@ row changes as its test or run lands.
      - Between tile rows there are about 4 + 1.25 H core cycles (H the line
        gap) for 33 or more table accesses.
      - serious
-     - Each tile is written back during the eight columns in which its
-       accumulator is reused.
-     - ``+test=background`` (no line gap, table against the model)
+     - A finished tile waits in a two-entry queue and is written back once the
+       centre stream has read it for the last time, during the next tile row.
+       The last tile row is written during the window's last row. No line gap
+       is needed, and after an 8-row window the next window's first pixel must
+       come at least 12 cycles after the last one, which the 16 pixel clocks of
+       ``pix_fval`` low give.
+     - ``+test=background`` (no line gap, 8-row windows at the shortest frame
+       gap, table against the model)
      - planned
    * - R7
      - With data launched on the falling edge of ``rpt_clk``, the report port
@@ -121,10 +129,12 @@ row changes as its test or run lands.
      - The pixel-side stages count in pixel clocks, so at 10 MHz the report
        latency is about 204 cycles.
      - minor
-     - One pixel clock stage at most after the pad register. The bound holds
-       down to 12.5 MHz.
-     - ``+test=workload`` (latency figure)
-     - planned
+     - One pixel clock stage at most after the pad register. The latency is
+       2 T_pix + 74 + N cycles at 4 tracks, which meets 200 cycles at 80 MHz
+       only up to 123 labels. Reading all active flags at once and updating x
+       and y in parallel give 2 T_pix + 60 + N.
+     - ``+test=workload`` (latency at N = 128, at 80 and 12.5 MHz)
+     - open
    * - R13
      - The plan credited the lockup latch with half a shift cycle of hold, but
        the launching clock is high for only 5 ns of its 40.
@@ -163,7 +173,7 @@ row changes as its test or run lands.
        the core, and the next window joins them. With ``pix_fval`` still high
        at the release, rows are counted from the wrong origin.
      - serious
-     - The reset discards the incomplete window in stages 2 to 6, and the port
+     - The reset discards the incomplete window in stages 2 to 5, and the port
        waits for ``pix_fval`` low.
      - ``+test=pixreset``
      - planned

@@ -14,7 +14,7 @@ these ports is given in the Serles-BTK specification.
 A worked example: the host loads the dark and gain maps for a 64 x 32 window
 (space 1), writes ``WIN_COL``, ``WIN_ROW`` and then ``WIN_SIZE`` = 0x307, and
 sets ``CTRL.RUN``. From the next frame on, each frame gives one window, and each
-window gives one report on the report port at most 2 us after its last pixel.
+window gives one report on the report port about 2 us after its last pixel.
 Between reports the host can read the spot records of the last window
 (space 2).
 
@@ -162,20 +162,24 @@ The sensor must meet these rules:
 
 * ``pix_lval`` is low for at least one pixel clock between lines.
 * ``pix_fval`` is low for at least 16 pixel clocks between frames.
-* The window lies within the first 4096 rows and columns.
+* Every line of a frame that holds window rows is at least ``WIN_COL`` + W
+  pixels long. A shorter one aborts the window (see below).
 
-A frame that ends before its window is complete, or a window line that ends
-before the window's last column, aborts the window. The abort is seen at the
-next rise of ``pix_fval`` or at the fall of ``pix_lval``. The window gives no
-report and ``STATUS[6]`` is set. The frame that follows is taken normally.
+``WIN_COL`` and ``WIN_ROW`` range from 0 to 4095, and a window may reach past
+sensor row or column 4095 (the port counts up to 8191).
+
+A frame that ends before its window's last pixel, or a window line that ends
+before the window's last column, aborts the window. The abort is seen when
+``pix_fval`` or ``pix_lval`` falls. The window gives no report and ``STATUS[6]``
+is set. The frame that follows is taken normally.
 
 The port takes a frame only when ``CTRL.RUN`` is 1, BIST is not running, the
 pixel path is out of reset, and the port has seen ``pix_fval`` low since then.
 A frame that is already running at that point is ignored whole.
 
 The chip takes one pixel per core cycle and never stalls, so any pixel clock
-up to 80 MHz is sustained over the window. The report latency stays within 200
-core cycles (without contention) for pixel clocks of 12.5 MHz and above.
+up to 80 MHz is sustained over the window. The report latency is given under
+Report port.
 
 Spacing of windows
 ------------------
@@ -183,26 +187,30 @@ Spacing of windows
 Window k+1 is processed only when its first interior pixel reaches the labeler
 after window k's readout passes and report have ended. Let G be the time from
 the pixel clock edge of window k's last pixel to that of window k+1's first
-pixel, P_L the line period in pixel clocks (at least W + 1), T_pix the pixel
-clock period and N window k's label count. Then:
+pixel, P_L the line period in pixel clocks (at least W + 1) and T_pix the pixel
+clock period. For window k, let N be its label count, R its spot count, A the
+active tracks in its report, and B the larger of 2 + 12 A and N + 2 R + 4.
+Then:
 
-* G >= 4.5 us - (2 P_L + 2) T_pix: window k+1 is processed.
-* G < (2N - 13) x 10 ns - (2 P_L + 2) T_pix: window k+1 is dropped.
+* G >= (60 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is processed.
+* G < (49 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is dropped.
 * In between, either can happen.
 
+Each SPI record read during window k's readout moves both bounds up by 10 ns.
 A dropped window gives no report, counts as no window and sets ``STATUS[3]``.
-Its pixels still enter the background statistics. For a 32-column window of
-lines of 33 pixel clocks at 80 MHz, windows at least 3.65 us apart are always
-processed. Windows of 184 columns or more at 80 MHz, or of 32 columns or more
-at 12.5 MHz, are processed at any spacing that the sensor rules allow.
+Its pixels still enter the background statistics. In the worst case (N = R =
+128) a 32-column window with lines of 33 pixel clocks at 80 MHz needs windows
+4.91 us apart. Windows of 232 columns or more at 80 MHz, or of 40 columns or
+more at 12.5 MHz, are processed at any spacing that the sensor rules allow.
 
 
 Report port
 ===========
 
 ``rpt_clk`` is ``clk`` / 2. It is held low during the chip reset and toggles on
-every rising edge of ``clk`` after it. The receiver takes ``rpt_data`` and
-``rpt_valid`` on the rising edge of ``rpt_clk``. The chip changes them 5 ns
+every rising edge of ``clk`` once the core's reset synchronizer has released,
+two or three ``clk`` edges after ``rst_n`` rises. The receiver takes
+``rpt_data`` and ``rpt_valid`` on the rising edge of ``rpt_clk``. The chip changes them 5 ns
 after that edge (on the falling edge of ``clk``), so each word is stable around
 the next rising edge.
 
@@ -210,10 +218,13 @@ One report is sent for each processed window, none for a dropped or aborted
 one. A report is 2 + 6 A words, where A is the number of active tracks after the
 window's update, sent on consecutive ``rpt_clk`` cycles with ``rpt_valid`` high.
 Between reports ``rpt_valid`` is low for at least one ``rpt_clk`` cycle and
-``rpt_data`` is 0. Word 0 comes at most 200 core cycles after the pixel clock
-edge that carries the window's last pixel, measured to the ``rpt_clk`` edge at
-which the receiver takes it. This holds for pixel clocks of 12.5 MHz and above
-when no SPI record read meets the readout. Each such read adds one cycle.
+``rpt_data`` is 0. Word 0 comes at most 2 T_pix + 74 + N core cycles after the
+pixel clock edge that carries the window's last pixel, measured to the
+``rpt_clk`` edge at which the receiver takes it. Here N is the window's label
+count and T_pix the pixel clock period in core cycles. This holds when no SPI
+record read meets the readout, and each such read adds one cycle. At 80 MHz the
+bound is 204.5 cycles for 128 labels, and 200 cycles or less for up to 123
+labels.
 
 .. list-table:: Report words
    :header-rows: 1
@@ -222,8 +233,8 @@ when no SPI record read meets the readout. Each such read adds one cycle.
    * - Word
      - Contents
    * - 0
-     - [15:12] 0xB, [11:0] window number (``WINDOW_COUNT`` mod 4096, this window
-       included, 1 for the first window after reset)
+     - [15:12] 0xB, [11:0] window number (processed windows since reset mod
+       4096, this window included, 1 for the first window after reset)
    * - 1
      - [15] label overflow, [14] a spot of this window saturated, [13:12] 0,
        [11:8] active tracks, [7:0] spots (roots) of the window
@@ -335,13 +346,15 @@ Address spaces
      - spot records of the readable half
      - {label[6:0], word[2:0]}
      - R
-     - Word j is record bits [32j+31:32j]. Addresses of 1024 and above read 0.
+     - Word j is record bits [32j+31:32j]. Only address bits [9:0] are used,
+       so address a + 1024 reads the same word as a.
        Writes are ignored.
    * - 3
      - background table
      - tile index 32 tr + tc
      - RW
-     - Addresses of 256 and above read 0 and ignore writes.
+     - Only address bits [7:0] are used, so address t + 256 reads and writes
+       tile t.
 
 A tile is 8 x 8 pixels of the window, tile (tr, tc) holding rows 8 tr to 8 tr + 7
 and columns 8 tc to 8 tc + 7. A table word holds the tile's mean in bits [15:0]
@@ -527,7 +540,8 @@ Register behaviour:
   progress finish and stops the port at the next frame start.
 * ``PIX_RESET`` = 1 holds the pixel path in reset (see Resets).
 * ``BIST_START`` is taken only while ``RUN`` is 0, ``STATUS[0]`` is 0 and BIST
-  is not running. Otherwise it is ignored.
+  is not running, and only from a write that leaves ``RUN`` at 0. Otherwise it
+  is ignored.
 * ``RESEED`` makes the next window a seed window, like a ``WIN_SIZE`` write.
 * ``TRACK_CLEAR`` makes all tracks inactive, after the track update and report
   in progress, if any.
@@ -535,17 +549,22 @@ Register behaviour:
   rises at least 500 ns after the last edge of the write. An earlier frame uses
   the old or the new state, whole.
 * ``K``, ``BG_RATE``, ``DEV_FLOOR``, ``SIZE_MIN``, ``SIZE_MAX``, ``GATE``,
-  ``ALPHA``, ``BETA`` and ``MAX_MISSES`` are copied when a window's first pixel
-  enters the core, and a write takes effect from the next window.
+  ``ALPHA``, ``BETA`` and ``MAX_MISSES`` take effect within two cycles of the
+  write. A window in progress can see part of the change, so the host writes
+  them while ``STATUS[0]`` is 0.
 * ``STATUS[0]`` is 1 from a window's first pixel in the core until the window is
-  dropped, aborted, or its readout, report and table write-back have all ended.
-  Bits 1 and 2 follow the pins. Bit 3 is set when a window is dropped, bit 4 and
-  bit 5 when a report carries the overflow or saturation flag, bit 6 when a
-  window is aborted, and bit 7 when a report's last word has left. When a bit
-  is set and cleared in the same cycle, it stays set.
+  aborted, or until its table write-back and, for a window that is not dropped,
+  its readout and report have all ended. Bits 1 and 2 follow the pins. Bit 3 is
+  set when a window is dropped, bit 4 when a window's readout finds a label
+  overflow, bit 5 when it sends a saturated spot (both before the report, which
+  carries the same flags), bit 6 when a window is aborted, and bit 7 when a
+  report's last word has left. When a bit is set and cleared in the same cycle,
+  it stays set.
 * ``irq`` is the OR of ``STATUS[7:3]`` AND ``IRQ_MASK[7:3]``, and ``STATUS[1]``
   AND ``IRQ_MASK[1]``.
-* ``WINDOW_COUNT`` increases when a report starts, and wraps at 65536.
+* ``WINDOW_COUNT`` increases when a report's last word has left, and wraps at
+  65536. During a report it is one less than the report's window number (mod
+  4096).
   ``LAST_LABELS`` changes when a window's second readout pass ends.
 * A write of any value clears ``PERF_PIXELS`` or ``PERF_FIFO_CYCLES``. A count in
   the same cycle is lost. Both wrap at 2^32. Because a pixel leaves the FIFO in
@@ -573,8 +592,9 @@ sticky flag. ``bist_fail`` is the OR of the flags and can rise before
 ``bist_done``. ``BIST_RESULT`` holds the flag of each macro. With
 ``BIST_INVERT`` = 1 all macros fail, so ``BIST_RESULT`` reads 0x7FF.
 
-While BIST runs, the registers stay accessible, reads of spaces 1 to 3 return 0
-at once and writes to them are ignored, and the sensor port takes no frame.
+While BIST runs, the registers stay accessible and the sensor port takes no
+frame. Reads of spaces 1 to 3 return undefined data and writes to them are lost,
+because the macros are held by the collars.
 Afterwards all words of all macros hold 0. The host reloads the maps and the
 table before the next window.
 
@@ -618,8 +638,8 @@ No port accepts a transfer while the logic behind it is in reset.
      - not affected
    * - report
      - ``rpt_valid`` and ``rpt_data`` 0, ``rpt_clk`` low, and a report in
-       progress is cut. ``rpt_clk`` toggles from the first ``clk`` edge after
-       the release.
+       progress is cut. ``rpt_clk`` toggles from the third ``clk`` edge after
+       the release at the latest.
      - Not affected. A complete window is still reported.
      - not affected
    * - SPI
@@ -652,7 +672,7 @@ Where requests meet
        word. A write taken before the word is read, for example between windows
        or while ``RUN`` is 0, is used.
    * - SPI map read against the correction
-     - The read waits at most 2 cycles and returns the word as stored.
+     - The read waits at most 1 cycle and returns the word as stored.
    * - SPI record read against the readout passes
      - The read comes before both passes and waits at most 7 cycles. It returns
        the readable half, which neither pass writes. The readable half and
@@ -664,8 +684,9 @@ Where requests meet
        tile ends with the written word or with the window's write-back. A write
        to any other tile, or between windows, is used by the next window.
    * - Table read of window k+1 against the last write-back of window k
-     - The write-back comes first, given the 16 pixel clocks of ``pix_fval``
-       low between frames.
+     - The write-back comes first. It needs window k+1's first pixel to leave the
+       correction unit at least 12 cycles after window k's last, which the 16
+       pixel clocks of ``pix_fval`` low between frames give.
    * - Two tracks gated onto one spot
      - The track with the smaller d keeps the spot, and on equal d the lower
        slot keeps it. The other tracks coast in this window. The spot starts no
@@ -677,12 +698,12 @@ Where requests meet
    * - A window that arrives before the last one's readout ended
      - Dropped whole, see Spacing of windows.
    * - Register write against a window in progress
-     - Window parameters apply from the next window. ``WIN_SIZE``, ``RUN`` and
-       ``PIX_RESET`` follow the 500 ns rule. ``TRACK_CLEAR`` waits for the
+     - ``K`` to ``MAX_MISSES`` may reach part of the window and are written
+       while ``STATUS[0]`` is 0. ``WIN_SIZE``, ``RUN`` and ``PIX_RESET`` follow
+       the 500 ns rule. ``TRACK_CLEAR`` waits for the
        update and report in progress.
    * - Pixel path reset against a complete window
-     - The window's readout, track update and report go on. A table write-back
-       in progress stops, and tiles not yet written keep their old words.
+     - The window's table write-back, readout, track update and report go on.
    * - Two SPI requests
      - They are carried out in frame order, each within 210 ns of its last
        edge.

@@ -13,10 +13,11 @@ port with a forwarded clock.
 
 The chip is one flat level in IHP SG13G2. The top module ``serles_btk`` holds the
 70 pads and one instance ``u_core`` of ``btk_core``. The core runs at 100 MHz at
-the slow corner (1.08 V, 125 C) and has about 32,000 cells and 11 SRAMs
-(estimate). ``N_TRACKS`` is 8, and can be set between 4 and 12 after the first
-full synthesis. What the host and the sensor see at the pins is given in the
-Serles-BTK interface specification.
+the slow corner (1.08 V, 125 C) and has 11 SRAMs. ``N_TRACKS`` is 4. The plan
+allowed 4 to 12 after the first full synthesis, which gave about 55,400 cells at
+4 tracks against the planned 32,000, so the smallest count was taken. What the
+host and the sensor see at the pins is given in the Serles-BTK interface
+specification.
 
 Because the chip is one flat level, there is no flat timing step across a
 hierarchy and no sharing of the IR-drop limit between levels.
@@ -83,10 +84,11 @@ SRAM take idle slots at a fixed priority below the pixel path (see Memories).
 The interior of a window is rows 1 to H-2 and columns 1 to W-2. Only interior
 pixels are labeled. All pixels of the window enter the tile statistics.
 
-A window is *complete* when ``moments`` has written its last record, which is
-also when ``readout`` starts. A pixel path reset or an abort marker before that
-point discards the window. After it, the window's readout, track update and
-report always run to the end.
+A window is *complete* when the labeler has passed its last pixel to
+``moments`` (``lb_eow``). A pixel path reset or an abort marker before that
+point discards the window. After it, the window's last record writes, readout,
+track update and report always run to the end. Readout itself starts when
+``moments`` has written the last record, at most 5 cycles after ``lb_eow``.
 
 
 Units
@@ -98,7 +100,8 @@ pix_port
 On the pixel clock, ``pix_fval``, ``pix_lval`` and ``pix_data[11:0]`` enter pad
 registers. A frame starts when ``pix_fval`` rises. The row counter counts lines
 (``pix_lval`` high within ``pix_fval``) and the column counter counts pixels in
-the line, both 12 bits and stopping at 4095. The window registers (``WIN_COL``,
+the line, both 13 bits and stopping at 8191, so a window that starts at row or
+column 4095 still fits. The window registers (``WIN_COL``,
 ``WIN_ROW`` and ``WIN_SIZE``) are committed together by a write of ``WIN_SIZE``.
 The committed set is latched at the frame start and holds for the whole frame.
 The crop stage writes each window pixel with its markers into the FIFO. It is
@@ -113,9 +116,10 @@ the first cycle in which it is visible and drives the pixel stream ``px_valid``,
 the core reads faster than the sensor writes, the FIFO holds a few entries at
 most and cannot fill.
 
-When a frame or a line ends before the window is complete, the port writes one
-entry with only ``abort`` set. A frame that ends early is noticed at the next
-rise of ``pix_fval``, and a line that ends early at the fall of ``pix_lval``.
+When a frame or a window line ends before the window's last pixel, the port
+writes one entry with only ``abort`` set. A frame that ends early is noticed
+when ``pix_fval`` falls, and a window line that ends before the window's last
+column when ``pix_lval`` falls.
 The core stages treat ``px_abort`` like a pixel path reset for that window.
 After any reset of the pixel side, and while ``RUN`` is 0 or BIST runs, the port
 ignores the sensor. It starts again only after it has seen ``pix_fval`` low.
@@ -148,10 +152,18 @@ background
 The background unit compares each 3 x 3 sum with nine times the threshold of
 its tile, forms the weight, and keeps 32 tile accumulators for the current tile
 row. An accumulator holds ``sum_p`` (18 bits), ``sum_d`` (18 bits) and
-``n_clip`` (7 bits). The word of the tile in use is read from the table once in
-each 8 columns of each row. A finished tile is written back during the eight
-columns in which its accumulator is reused by the next tile row, and the last
-tile row is written back after the window's last pixel.
+``n_clip`` (7 bits). Both streams read the tile word when they enter a tile. The
+corrected stream reads it at columns 8q of every row for the accumulation, and
+the centre stream, one row behind, reads it again at columns 1 and 8q of every
+interior row for the decision and the weight.
+
+A tile of a finished tile row goes into a two-entry write-back queue when the
+next tile row starts to reuse its accumulator. It is written back (read,
+running average, write) only after the centre stream has read it for the last
+time, in row 8 tr + 7. A tile of the last tile row enters the queue when its
+last pixel has been summed, during the window's last row. Each write-back needs
+three table slots within about 5 cycles, and queue entries come at least eight
+pixels apart, so no line gap is needed.
 
 A pixel above the threshold enters the accumulators as the tile's current mean.
 Otherwise a steady beacon would raise the mean and deviation of its own tile
@@ -195,42 +207,47 @@ The moment unit sums each run in flops: count (8 bits), weight (20), first
 moments in x and y (28, 26), second moments in x, y and xy (36, 32, 34) and the
 bounding box. These widths hold a run of 254 pixels of weight 4095. At the run's
 end the sums go into a one-entry queue and from there into the record of the
-label that the run carries. A run that allocated its label writes the record
-(one slot). Any other run reads the record and writes the sum in the next cycle
-(two slots), which puts the 5.2 ns clock-to-output of the 256 x 64 macro
+label that the run carries. The record is read and the sum is written in the
+next cycle, which puts the 5.2 ns clock-to-output of the 256 x 64 macro
 (estimate), a 40-bit add and the write-data setup into one cycle. A run can end
-every second pixel. When a read follows a write of the same label, the written
-data are forwarded.
+every second pixel. Every run end takes two slots, a read and then the write
+of the sum. A run that allocated its label adds to an empty record instead of
+the word read, which replaces the record. A read never shares a cycle with a
+write, so a read after a write of the same label sees the new record.
 
 readout
 -------
 
-Pass 1 starts when the window is complete. It walks the roots in ascending order.
-For each root, a 128-bit match vector (table entry equal to the root) and a
-priority encoder select the members, one record read per cycle with no bubble
-between roots, and the sums go straight to the track unit as one spot:
+Pass 1 starts when ``moments`` has written the window's last record. It walks
+the roots in ascending order. For each root, a 128-bit match vector (table entry
+equal to the root) and a priority encoder select the members, one record read
+per cycle with no bubble between roots, and the sums go straight to the track
+unit as one spot:
 ``sp_valid``, ``sp_count[12:0]``, ``sp_sat``, ``sp_weight[23:0]``,
 ``sp_mx[31:0]`` and ``sp_my[29:0]``. After the last root, ``sp_end`` pulses
 with ``sp_roots[7:0]`` and ``sp_overflow``, also for a window with no spot.
 
 Pass 2 starts on ``rpt_first_word``, when the first word of the window's report
 has left. For each root in ascending order it reads the members again, sums all
-fields and writes the merged record to the root with ``valid`` set. The other
-labels' records keep ``valid`` at 0 from their first write. When pass 2 ends,
-the window's half of the moment SRAMs becomes the readable half, and its label
-and spot counts appear in ``LAST_LABELS`` in the same cycle.
+fields and writes the merged record to the root with ``valid`` set, after one
+idle slot. It writes only the roots. The other labels' records keep ``valid``
+at 0 from their first write in the window. When pass 2 ends, the window's half
+of the moment SRAMs becomes the readable half, and its label and spot counts
+and its window number appear in ``LAST_LABELS`` in the same cycle.
 
 track_unit
 ----------
 
-The centroid divider is a restoring divider with one quotient bit a stage (40-bit
-dividend, 24-bit divisor, 16-bit quotient) that takes one spot per cycle. The
-track unit has ``N_TRACKS`` association units in parallel, each holding one
-track. Units 0 to ``N_TRACKS``/2-1 run on ``clk_g2``, and the divider and the
-other units on ``clk_g3``. After the window's association, conflicts
-are resolved and the alpha-beta update runs, then ``tr_done`` pulses. The report
-reads the tracks through ``tr_sel[3:0]``. While ``rpt_busy`` is high, the track
-unit holds the next update.
+The centroid divider has eight stages of two non-restoring steps each (24-bit
+divisor, 16-bit quotient) and takes one spot per cycle. The track unit has
+``N_TRACKS`` association units in parallel, each holding one track. Units 0 to
+``N_TRACKS``/2-1 run on ``clk_g2``, and the divider and the other units on
+``clk_g3``. After the window's last spot, conflicts are resolved one slot a
+cycle. The alpha-beta update is a serial radix-4 Booth multiply in each unit,
+five steps for each of x, y, vx and vy, and it starts while the last conflicts
+are resolved. ``tr_done`` then pulses. The report reads the tracks through
+``tr_sel[3:0]``. While ``rpt_busy`` is high, the track unit holds the next
+update.
 
 report
 ------
@@ -238,8 +255,10 @@ report
 The report unit builds the words and launches them from falling-edge flops at
 the east pads. ``rpt_clk`` comes from a divide-by-2 flop on ``clk_g3`` beside
 the same pads. A word is launched on the falling edge of ``clk`` that follows a
-rising edge of ``rpt_clk``. The unit pulses ``rpt_first_word`` when word 0 has
-left and holds ``rpt_busy`` from ``tr_done`` to its last word.
+rising edge of ``rpt_clk``. After ``tr_done`` the unit reads the active flag of
+each slot, one slot a cycle, to count the tracks for word 1. It pulses
+``rpt_first_word`` when word 0 has left and holds ``rpt_busy`` from the cycle
+after ``tr_done`` to its last word.
 
 spi_slave and regfile
 ---------------------
@@ -339,13 +358,15 @@ After the tile's last pixel::
 
 A seed window is the first window after ``rst_n``, after a write of ``WIN_SIZE``
 or after a write of 1 to ``CTRL.RESEED``. It is the first window whose first
-pixel reaches the background unit after the event. The request stays pending
-until a window ends without an abort. A window that is aborted passes the seed
-on to the next one. A dropped window is seeded like any other. The
+pixel reaches the background unit after the event. If that window is aborted
+before its last pixel has passed the tile accumulators, the next window is
+seeded instead. A dropped window is seeded like any other. The
 foreground test in a seed window still uses the table as it stands, so after
 ``rst_n`` the host loads the table before it relies on the first window's
-spots. Tiles outside the window are not touched. Tiles of an aborted window
-whose write-back had not completed keep their old words.
+spots. Tiles outside the window are not touched. An abort before the window's
+last pixel has passed the tile accumulators stops the window's write-back, and
+its tiles not yet written keep their old words. After that point every tile of
+the window is written.
 
 Labeler
 -------
@@ -446,9 +467,11 @@ Window parameters
 -----------------
 
 ``K``, ``BG_RATE``, ``DEV_FLOOR``, ``SIZE_MIN``, ``SIZE_MAX``, ``GATE``,
-``ALPHA``, ``BETA`` and ``MAX_MISSES`` are copied when a window's first pixel
-enters the correction unit. The window, its readout and its track update use the
-copy. A write during a window takes effect from the next one.
+``ALPHA``, ``BETA`` and ``MAX_MISSES`` are not copied. The background unit and
+the track unit use them as they stand, at most two cycles after the register
+write. A write while ``STATUS[0]`` is 1 can therefore reach part of a window,
+its write-back or its track update, and the result is not defined. The host
+writes them while ``STATUS[0]`` is 0.
 
 
 Memories
@@ -500,12 +523,9 @@ the next window uses the same half.
 Access schedule
 ---------------
 
-In each schedule the pixel path comes first. A lower user is granted, one cycle
-ahead, a slot in which no higher user wants the port. The correction knows a
-cycle ahead when a map read is due, and its reads are not delayed. A run end
-that arrives in a slot already granted to SPI waits one cycle in the one-entry
-queue of ``moments``, and the background's accesses have slack within each
-period of 8 columns.
+In each schedule the pixel path comes first. A lower user is granted a slot in
+which no higher user wants the port, in the same cycle. The pixel path is never
+delayed, and the lower users wait for a free slot.
 
 .. list-table:: Port users by priority
    :header-rows: 1
@@ -518,52 +538,54 @@ period of 8 columns.
    * - each map
      - 1. correction read, 2. SPI read or write (32-bit half, bit mask)
      - One read in the cycle in which pixel 4q of a row of this map enters.
-     - 2 cycles
+     - 1 cycle
    * - ``u_linebuf``
      - port B read, port A write (no SPI)
-     - B reads column c+1 in the cycle pixel (r, c) enters (column 0 of the
-       next row after column W-1). A writes column c the cycle after.
+     - B reads column c in the cycle in which pixel (r, c) enters the filter.
+       A writes column c two cycles later.
      - none
    * - ``u_bgtable``
-     - 1. background, 2. SPI read or write
-     - In each 8 columns of a row, one read of the next tile's word. In the
-       first row of a tile row, also one read of the finished tile's word and
-       one write of its update. After the window, two slots for each tile of
-       the last tile row.
+     - 1. corrected stream read, 2. centre stream read, 3. write-back read or
+       write, 4. SPI read or write
+     - The corrected stream reads at columns 8q, the centre stream at columns 1
+       and 8q. A write-back reads the tile's word and writes it 4 cycles later.
      - 4 cycles
    * - ``u_labelrow``
      - port B read, port A write (no SPI)
-     - B reads column c+1 (the NE neighbour) in the cycle pixel (r, c) enters,
-       A writes column c the cycle after.
+     - B reads column c+1 (the NE neighbour) when beat (r, c) enters, and
+       column 1 at a row's last beat. A writes column c two cycles later.
      - none
    * - moment SRAMs (one port for all four)
      - 1. moments, 2. SPI read, 3. readout pass 1 or 2
-     - A run end takes one slot (new label) or a read and the next slot for the
-       write. Pass 1 reads one record a cycle. Pass 2 reads one record a cycle
-       and writes each root once.
+     - A run end reads the record and writes it in the next cycle. Pass 1 reads
+       one record a cycle. Pass 2 reads one record a cycle and writes each root
+       once.
      - 7 cycles
 
 The two ports of a 2P macro do not address the same column in one cycle, and
-the macro's same-address behaviour is not used.
+the macro's same-address behaviour is not used. The two table streams never
+want the port in the same cycle, because the corrected stream runs two to five
+columns ahead of the centre stream, and a centre tile entry (column 8q or 1)
+then meets a corrected column of 3 to 6 modulo 8.
 
 Within a window a table read does not meet the write-back of the same tile,
-because tiles are written back only after their last read. Across windows the
+because a tile is written back only after its last read. Across windows the
 write-back of the last tile row of window k and the first reads of window k+1
-use the same words only when H = 8. Tile tc of that row is written within about
-2 tc + 8 cycles of the last pixel, and window k+1 reads it no earlier than its
-column 8 tc arrives. The sensor keeps ``pix_fval`` low for at least 16 pixel
-clocks between frames (200 ns at 80 MHz), which keeps the write-back ahead.
+use the same words only when H = 8. The last tile is written 12 cycles after
+window k's last pixel leaves the correction unit, and the reads of window k+1
+come first at the port. Window k+1's first pixel must therefore leave the
+correction unit at least 12 cycles after window k's last one. The sensor keeps
+``pix_fval`` low for at least 16 pixel clocks between frames (200 ns at 80 MHz),
+which gives at least 17 pixel clocks between the two pixels and meets this with
+the FIFO's one cycle of jitter.
 
-The SPI waits follow from the idle-slot bound. At most five pixel beats come in
-a row, and runs end at least two beats apart. Two run-end jobs of two slots
-each can only follow each other without a gap when their beats are in
-consecutive cycles, so at most three jobs chain, which makes six busy slots.
-With the registered grant, an SPI read of a record waits at most seven cycles.
-A job loses at most one cycle to a granted SPI slot, and the jobs behind it
-then wait one cycle each, because they come at least two cycles apart. The
-queue therefore holds one job at most. During readout the pixel path
-writes no record (a window arriving then is dropped), and SPI waits one cycle
-at most.
+The SPI waits follow from the idle-slot bound. An SPI record read is granted
+only in a cycle with no run end queued and no record write due. At most five
+pixel beats come in a row and runs end at least two beats apart, so the port is
+busy for at most six slots in a row and an SPI read waits at most 7 cycles. A
+run end never waits, and the queue holds one run end at most. During readout
+the pixel path writes no record (a window arriving then is dropped), and SPI
+is not delayed.
 
 
 Clocks
@@ -601,8 +623,8 @@ Clocks
 
 The three input clocks are asynchronous to each other. Each crossing is a
 two-flop synchronizer, a Gray pointer, or data held under a synchronized
-handshake. The lowest supported pixel clock is 12.5 MHz, which is where the
-report latency bound still holds (see Sizes and margins).
+handshake. The pixel clock may run from 12.5 to 80 MHz. The report latency
+grows with the pixel clock period (see Sizes and margins).
 
 .. list-table:: Clock groups
    :header-rows: 1
@@ -658,10 +680,11 @@ mode the resets come straight from ``rst_n``.
      - 200 ns low
    * - ``CTRL.PIX_RESET`` (pixel path)
      - The pixel side (``rst_pix_n``), the FIFO read side, and the window in
-       stages 2 to 6 if it is not complete: labels, runs, equivalence table,
-       tile accumulators, the run queue and the map word. A background
-       write-back in progress stops. ``STATUS[6]`` is set when a window is
-       discarded.
+       stages 2 to 5 if it is not complete: the pixels in flight, the open
+       run and the window's labels, and the tile accumulators with their
+       write-back queue unless the window's last pixel has passed them. A run
+       end already queued in ``moments`` is still written. ``STATUS[6]`` is
+       set when a window is discarded.
      - Registers, tracks, window count, a complete window's readout, track
        update and report, SPI access to all spaces, SRAM contents, the
        pending seed
@@ -672,14 +695,14 @@ mode the resets come straight from ``rst_n``.
      - The held request, which the core completes
      - 40 ns high
 
-``rst_core_n`` is ``rst_n`` released through ``btk_reset_sync`` on ``clk``.
+``rst_core_n`` is ``rst_n`` released through ``btk_reset_sync`` on ``clk_g3``.
 ``rst_pix_n`` is ``rst_n`` AND NOT ``PIX_RESET``, released through
-``btk_reset_sync`` on ``pix_clk_g``. The core reads the FIFO only while both
-sides are out of reset, and it learns that the pixel side is out of reset
-through a two-flop synchronizer of ``rst_pix_n`` on ``clk``. While
-``PIX_RESET`` is 1, the read side is held empty and its copy of the write
-pointer is cleared in each cycle, which discards the value that the
-asynchronous reset of the write pointer may leave in the synchronizer.
+``btk_reset_sync`` on ``pix_clk_g``. While ``PIX_RESET`` is 1, the read side of
+the FIFO is held empty and its pointer is cleared, and the write-pointer
+synchronizer settles on the reset write pointer. The write side sets a ready
+flag at its first edge out of reset, and the read side stays empty until it sees
+that flag through a two-flop synchronizer, because the two sides leave the reset
+at different times.
 
 The SPI frame logic is held in reset while ``spi_cs_n`` is high, while
 ``rst_core_n`` is low, or while the port is not armed. The port is armed when
@@ -872,62 +895,64 @@ Report latency
 --------------
 
 The latency runs from the pixel clock edge that carries the window's last pixel
-to the ``rpt_clk`` edge at which the receiver takes word 0. The budgets below
-are limits for each unit. N is the window's label count.
+to the ``rpt_clk`` edge at which the receiver takes word 0. The figures below are
+the worst case of each unit, read from the RTL. N is the window's label count.
 
-.. list-table:: Latency budget, worst case
+.. list-table:: Latency, worst case at N_TRACKS = 4
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 22 44
 
    * - Segment
-     - Budget
+     - Cycles
      - Contents
    * - pixel side
      - 2 T_pix
      - pad register, crop stage, FIFO write
    * - FIFO crossing
-     - 5 cycles
-     - two-flop pointer synchronizer with one late edge, read, one cycle of
-       bunching
+     - 5
+     - two-flop pointer synchronizer with one late edge, one cycle of
+       bunching, read register
    * - correction
-     - 4 cycles
-     - map read, register, multiply, clamp
+     - 5
+     - map word wait (2), offset, two partial products, sum and clamp
    * - spot_filter
-     - 3 cycles
-     - column and row sums
+     - 4
+     - line buffer read, column sum, window, 3 x 3 sum
    * - background
-     - 2 cycles
-     - compare, weight
+     - 5
+     - table read, threshold (3), compare and weight
    * - labeler
-     - 2 cycles
-     - merge, output
+     - 3
+     - neighbour read, window, resolve
    * - moments
-     - 3 cycles
-     - queue, read, add and write
+     - 5
+     - run sums, queue, record read, write, end flag
    * - readout pass 1
-     - N + 5 cycles
-     - one record a cycle, summing pipeline, ``sp_end``
-   * - divider, association, conflicts
-     - 24 cycles
-     - 18 divider stages after the last spot, 3 association, 3 conflicts
-   * - track update
-     - 4 cycles
-     - alpha-beta, ``tr_done``
+     - N + 4
+     - start, one record a cycle, last spot, ``sp_end``
+   * - track unit
+     - 33
+     - input register, 8 divider stages, association (2), conflicts, 21-cycle
+       update and ``tr_done``. Add N_TRACKS - 5 above 5 tracks.
    * - report
-     - 4 cycles
-     - word register, wait for ``rpt_clk``, launch, receiver edge
+     - 10
+     - active scan (N_TRACKS cycles), wait for ``rpt_clk``, launch, receiver
+       edge
    * - total
-     - 2 T_pix + (56 + N) cycles
-     - 2 T_pix + 184 cycles at N = 128
+     - 2 T_pix + 74 + N
+     - 2 T_pix + 202 at N = 128
 
-The bound of 200 cycles then holds when::
+At 80 MHz the worst case is 204.5 cycles at N = 128, and the 200-cycle bound
+holds for up to 123 labels. At 12.5 MHz (2 T_pix = 16 cycles) it holds for up
+to 110 labels. The requirement is therefore not met for the largest label
+counts. Reading the active flags of all slots at once instead of one slot a
+cycle saves N_TRACKS cycles, and updating x and y in parallel in each slot
+saves 10. That would give 2 T_pix + 60 + N, within 200 cycles for every label
+count at pixel clocks of 16.7 MHz and above, and 190.5 cycles at 80 MHz.
 
-    2 T_pix + 184 T_clk <= 200 T_clk   so   T_pix <= 80 ns
-
-The lowest pixel clock at which the bound holds is 12.5 MHz. At 80 MHz the worst
-case is 186.5 cycles, with 13 to spare. An SPI read of a record takes one slot
-of pass 1, and pass 1 (at most 133 cycles, 33 SPI periods) can meet at most two
-SPI requests. With contention the worst case at 80 MHz is therefore 189 cycles.
+An SPI record read that meets pass 1 takes one of its slots. Pass 1 lasts at
+most 132 cycles (33 SPI periods), which holds at most two SPI requests, so
+contention adds at most 2 cycles.
 
 Least gap between windows
 -------------------------
@@ -935,28 +960,27 @@ Least gap between windows
 The gap G runs from the pixel clock edge of window k's last pixel to the edge
 of window k+1's first pixel. Window k+1 is processed when its first interior
 beat reaches the labeler after window k's readout passes and report have ended.
-Its first interior beat follows its pixel (2, 2), which comes 2 P_L + 2 pixel
+Its first interior beat follows its pixel (2, 2), which comes (2 P_L + 2) pixel
 clocks after its first pixel, with P_L the sensor line period in pixel clocks
-(at least W + 1).
+(at least W + 1). From there the beat needs 14 cycles through correction,
+filter and background, after at least 2 cycles of FIFO crossing.
 
-Window k ends its busy time at most::
+After word 0 of window k, the report ends 2 + 12 A cycles later (A active
+tracks) and pass 2 ends N + 2 R + 4 cycles later (R roots: a read for each
+label, an idle slot and a write for each root). Let B be the larger of the two.
+Window k's busy time then ends at most 2 T_pix + (74 + N + B) cycles after its
+last pixel, and at least 2 T_pix + (68 + N + B) cycles after it. With the
+14 + 2 to 5 cycles of window k+1's first beat::
 
-    first word    2 T_pix + (184 + 2) T_clk       with two SPI reads in pass 1
-    pass 2        N + R accesses (R roots) <= 2N, 5 cycles of pipeline, 3 SPI reads
-                  <= 2N + 8 = 264 cycles
-    report        4 + 12 N_TRACKS = 100 cycles (148 at 12 tracks), inside pass 2
-    busy end      2 T_pix + 450 T_clk = 2 T_pix + 4.5 us
+    processed          G >= (60 + N + B) x 10 ns - (2 P_L + 2) T_pix
+    dropped            G <  (49 + N + B) x 10 ns - (2 P_L + 2) T_pix
 
-Window k+1's first interior beat passes at least the same 2 T_pix of pixel side,
-so it is processed for certain when::
+Between the two bounds the outcome depends on clock phases, and ``STATUS[3]``
+and the missing report show which it was. Each SPI record read that meets either
+pass adds 10 ns. The worst case is N = R = 128, where B = 388 and the least gap
+is 5.76 us - (2 P_L + 2) T_pix.
 
-    G >= 4.5 us - (2 P_L + 2) T_pix
-
-For the shortest sensor line (P_L = W + 1)::
-
-    G_min = 4.5 us - (2 W + 4) T_pix
-
-.. list-table:: Least gap G_min for P_L = W + 1
+.. list-table:: Least gap G_min for N = R = 128 and P_L = W + 1
    :header-rows: 1
 
    * - W
@@ -964,32 +988,24 @@ For the shortest sensor line (P_L = W + 1)::
      - 32
      - 64
      - 128
-     - 184 and more
+     - 232 and more
    * - 80 MHz
-     - 4.25 us
-     - 3.65 us
-     - 2.85 us
-     - 1.25 us
+     - 5.51 us
+     - 4.91 us
+     - 4.11 us
+     - 2.51 us
      - none
    * - 12.5 MHz
-     - 2.90 us
-     - none
+     - 4.16 us
+     - 0.32 us
      - none
      - none
      - none
 
 "None" means that any frame sequence that meets the sensor protocol is
-processed. A window whose first interior beat arrives earlier is dropped whole.
-Between the bounds the outcome depends on the label count and on clock phases,
-and ``STATUS[3]`` and the missing report show which it was. The window is
-dropped for certain when its first interior beat reaches the labeler before the
-least busy time of window k, at least N reads of pass 1 and N + 1 accesses of
-pass 2. The beat reaches the labeler at most 14 cycles after the pixel side::
-
-    dropped when   G < (2N - 13) T_clk - (2 P_L + 2) T_pix
-
-For example W = 32, P_L = 33 and N = 128 at 80 MHz give G_min = 3.65 us, and a
-drop for certain below 1.58 us.
+processed. For example a 64-column window with lines of 65 pixel clocks at 80
+MHz, 105 labels and 105 roots gives B = 319. The next window is processed at G
+>= 3.19 us and dropped below 3.08 us.
 
 SPI read turnaround
 -------------------
