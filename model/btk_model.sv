@@ -56,6 +56,7 @@ package btk_model_pkg;
     bit [15:0] window_count;
     bit [10:0] bist_result;
     bit [10:0] bist_expected;
+    bit        bist_running;
     bit [31:0] perf_pixels;
 
     // memories and what of them is known
@@ -134,6 +135,7 @@ package btk_model_pkg;
       window_count = '0;
       bist_result = '0;
       bist_expected = '0;
+      bist_running = 1'b0;
       perf_pixels = '0;
 
       if (!keep_memories) begin
@@ -178,8 +180,10 @@ package btk_model_pkg;
       if (index < 0 || index > 63) return;
       case (6'(index))
         REG_CTRL: begin
-          // BIST_START is taken only with RUN at 0 before the write
-          if (value[2] && !run) begin
+          // BIST_START needs RUN at 0 before and after the write, and no BIST
+          // running. STATUS[0] at 0 is left to the testbench.
+          if (value[2] && !value[0] && !run && !bist_running) begin
+            bist_running = 1'b1;
             status[2:1] = 2'b00;
             bist_result = '0;
             bist_expected = value[5] ? 11'h7FF : 11'h000;
@@ -250,6 +254,7 @@ package btk_model_pkg;
     // them, and every macro word 0
     function void bist_finished(int fail_flags = -1);
       bist_result = (fail_flags < 0) ? bist_expected : 11'(fail_flags);
+      bist_running = 1'b0;
       status[1] = 1'b1;
       status[2] = |bist_result;
       foreach (map_word[m, w]) map_word[m][w] = '0;
@@ -265,6 +270,7 @@ package btk_model_pkg;
     function void write_map(int address, bit [31:0] value);
       int map_index;
       int word;
+      if (bist_running) return;
       map_index = (address >> 11) & 3;
       word = (address >> 1) & 32'h3FF;
       if (address[0])
@@ -283,6 +289,7 @@ package btk_model_pkg;
     endfunction
 
     function bit map_known(int address);
+      if (bist_running) return 1'b0;
       return map_valid[address & 32'h1FFF];
     endfunction
 
@@ -303,20 +310,20 @@ package btk_model_pkg;
 
     // background table
 
+    // space 3 decodes address bits [7:0] only, so tile t + 256 is tile t
     function void write_table(int tile, bit [31:0] value);
-      if (tile < 0 || tile >= TILES) return;
-      table_word[tile] = value;
-      table_valid[tile] = 1'b1;
+      if (bist_running) return;
+      table_word[tile & 32'hFF] = value;
+      table_valid[tile & 32'hFF] = 1'b1;
     endfunction
 
     function bit [31:0] read_table(int tile);
-      if (tile < 0 || tile >= TILES) return '0;
-      return table_word[tile];
+      return table_word[tile & 32'hFF];
     endfunction
 
     function bit table_known(int tile);
-      if (tile < 0 || tile >= TILES) return 1'b1;
-      return table_valid[tile];
+      if (bist_running) return 1'b0;
+      return table_valid[tile & 32'hFF];
     endfunction
 
     protected function int tile_index(int row, int col);
@@ -335,19 +342,24 @@ package btk_model_pkg;
 
     // spot records
 
+    // space 2 decodes address bits [9:0] only. Before the first pass 2 after
+    // rst_n the readable half is not specified, so a word is known only where
+    // both halves hold the same known record (after BIST, for example).
     function bit [31:0] read_record(int address);
       int label;
       int word;
-      if (address < 0 || address >= 8 * N_LABELS || readable_half < 0) return '0;
-      label = address >> 3;
+      label = (address >> 3) & (N_LABELS - 1);
       word = address & 7;
-      return record_word[readable_half][label][32*word +: 32];
+      return record_word[(readable_half < 0) ? 0 : readable_half][label][32*word +: 32];
     endfunction
 
     function bit record_known(int address);
-      if (address < 0 || address >= 8 * N_LABELS) return 1'b1;
-      if (readable_half < 0) return 1'b0;
-      return record_valid[readable_half][address >> 3];
+      int label;
+      label = (address >> 3) & (N_LABELS - 1);
+      if (bist_running) return 1'b0;
+      if (readable_half < 0)
+        return record_valid[0][label] && record_valid[1][label] && record_word[0][label] == record_word[1][label];
+      return record_valid[readable_half][label];
     endfunction
 
     function int last_label_count();
@@ -686,8 +698,22 @@ package btk_model_pkg;
       end
     endfunction
 
-    // readout pass 1: spots in ascending root order
-    protected function void read_spots();
+    // half of the moment SRAMs for the next processed window
+    function int write_half();
+      return int'(window_count[0]) ^ 1;
+    endfunction
+
+    // run ends of the pixel path: every label's record, valid 0
+    protected function void write_label_records(int half, bit known);
+      for (int l = 0; l < label_count; l++) begin
+        label_sums[l].valid = 1'b0;
+        record_word[half][l] = pack_record(label_sums[l]);
+        record_valid[half][l] = known;
+      end
+    endfunction
+
+    // readout pass 1: spots in ascending root order, summed from the records
+    protected function void read_spots(int half);
       spots.delete();
       spot_roots.delete();
       for (int root = 0; root < label_count; root++) begin
@@ -695,24 +721,16 @@ package btk_model_pkg;
         if (equivalence[root] != root) continue;
         clear_moments(sums);
         for (int l = root; l < label_count; l++)
-          if (equivalence[l] == root) add_record(sums, unpack_record(pack_record(label_sums[l])));
+          if (equivalence[l] == root) add_record(sums, unpack_record(record_word[half][l]));
         spots.push_back(sums);
         spot_roots.push_back(root);
+        status[5] |= sums.sat;
       end
+      status[4] |= label_overflow;
     endfunction
 
-    // half of the moment SRAMs for the next processed window
-    function int write_half();
-      return int'(window_count[0]) ^ 1;
-    endfunction
-
-    // readout pass 2 into the window's half
-    protected function void write_records(int half, bit known);
-      for (int l = 0; l < label_count; l++) begin
-        label_sums[l].valid = 1'b0;
-        record_word[half][l] = pack_record(label_sums[l]);
-        record_valid[half][l] = known;
-      end
+    // readout pass 2: the merged record to each root, the other labels untouched
+    protected function void write_root_records(int half);
       foreach (spot_roots[i]) begin
         moments_t merged;
         merged = spots[i];
@@ -855,7 +873,7 @@ package btk_model_pkg;
       foreach (spots[i]) saturated |= spots[i].sat;
 
       report.delete();
-      report.push_back({4'hB, window_count[11:0]});
+      report.push_back({4'hB, 12'(window_count + 16'd1)});
       report.push_back({label_overflow, saturated, 2'b00, 4'(active_tracks), 8'(spot_total)});
       for (int t = 0; t < N_TRACKS; t++) begin
         if (!track_active[t]) continue;
@@ -866,10 +884,6 @@ package btk_model_pkg;
         report.push_back(16'(track_vy[t]));
         report.push_back({3'b000, 13'(track_count[t])});
       end
-
-      status[4] |= label_overflow;
-      status[5] |= saturated;
-      status[7] = 1'b1;
     endfunction
 
     protected function bit window_tables_known();
@@ -887,7 +901,9 @@ package btk_model_pkg;
       return correct_window(raw);
     endfunction
 
-    // one window of raw pixels, window coordinates raw[row][col]
+    // One window of raw pixels, window coordinates raw[row][col]. The window
+    // parameters K to MAX_MISSES are not copied by the chip, so the model uses
+    // the values that stand at this call.
     function void process_window(input bit [11:0] raw [64][256], input bit dropped,
                                  output bit [15:0] report [$]);
       bit maps_known;
@@ -906,30 +922,33 @@ package btk_model_pkg;
         return;
       end
 
+      // labeling and run ends
       classify_pixels();
       label_window();
-      read_spots();
       half = write_half();
-      window_count++;
+      write_label_records(half, inputs_known);
+
+      // pass 1, track update and report
+      read_spots(half);
       update_tracks();
       build_report(report);
       report_inputs_known = inputs_known;
+      window_count++;
+      status[7] = 1'b1;
 
-      write_records(half, inputs_known);
+      // pass 2, then the half becomes readable
+      write_root_records(half);
       readable_half = half;
       readable_labels = label_count;
       readable_spots = spots.size();
       readable_window = window_count[11:0];
     endfunction
 
-    // pixel path reset soon after a complete window: its readout and report go
-    // on, but the write-back of its last tile row may be cut
-    function void pixel_reset_after_window();
-      for (int tile_col = 0; tile_col < width / 8; tile_col++)
-        table_valid[(height / 8 - 1) * 32 + tile_col] = 1'b0;
-    endfunction
-
-    // pixel path reset or abort marker after rows_done whole rows had entered
+    // Pixel path reset or abort marker after rows_done whole rows had entered,
+    // before the labeler passed the window's last pixel. A later one leaves the
+    // window complete, and the testbench calls process_window for it. The seed
+    // stays pending, and tile rows whose write-back may have started become
+    // unknown.
     function void abort_window(input int rows_done);
       if (rows_done <= 0) return;
       width = window_width();
@@ -937,15 +956,21 @@ package btk_model_pkg;
       discard_window(rows_done, 1'b0);
     endfunction
 
-    // the same, with the window's pixels, so that tile rows certainly written
-    // back before the abort keep known values
+    // The same, with the window's pixels, so that tile rows certainly written
+    // back before the abort keep known values. Once every row has entered, the
+    // abort may have come after the last pixel passed the accumulators, which
+    // writes every tile and takes the seed, so all tiles become unknown.
     function void abort_window_with_pixels(input bit [11:0] raw [64][256], input int rows_done);
       bit maps_known;
       int written_rows;
       if (rows_done <= 0) return;
       maps_known = start_window(raw);
+      if (rows_done >= height) begin
+        discard_window(rows_done, 1'b0);
+        return;
+      end
 
-      // tile row tr is written while row 8 (tr + 1) enters
+      // tile rows certainly written back
       written_rows = 0;
       while (8 * (written_rows + 1) + 2 <= rows_done && written_rows < height / 8) written_rows++;
       update_background(seed_pending, written_rows, maps_known);
@@ -956,11 +981,14 @@ package btk_model_pkg;
       status[6] = 1'b1;
       perf_pixels += width * ((rows_done < height) ? rows_done : height);
 
+      // Tile row tr is written back while row 8 tr + 8 enters, after the centre
+      // stream's last read of it. The last tile row has no next row, and its
+      // tiles are written while the window's last row enters.
       for (int tile_row = 0; tile_row < height / 8; tile_row++) begin
-        int first_row_after;
-        first_row_after = 8 * (tile_row + 1);
-        if (rows_done < first_row_after) continue;
-        if (keep_written && rows_done >= first_row_after + 2 && tile_row < height / 8 - 1) continue;
+        int write_row;
+        write_row = (tile_row == height / 8 - 1) ? height - 1 : 8 * (tile_row + 1);
+        if (rows_done < write_row) continue;
+        if (keep_written && rows_done >= write_row + 2 && tile_row < height / 8 - 1) continue;
         for (int tile_col = 0; tile_col < width / 8; tile_col++)
           table_valid[tile_row * 32 + tile_col] = 1'b0;
       end

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row a run that decided something. Slack figures are at the slow corner
+(1.08 V, 125 C) in func mode unless the row says otherwise; hold is the worst
+hold slack. Placement rows use ideal clocks and estimated wires, so hold there
+only shows that no repair has run yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synth-n8
+     - 99f7615
+     - synthesis, N_TRACKS = 8
+     - -1.95 (estimate)
+     - -715
+     - n/a
+     - n/a
+     - n/a
+     - 0.93
+     - ntracks.rst
+   * - synth-n4
+     - eec895d
+     - synthesis, N_TRACKS = 4
+     - -1.41 (estimate)
+     - -78
+     - n/a
+     - n/a
+     - n/a
+     - 0.86
+     - ntracks.rst
+   * - place-1
+     - 3f6ba13
+     - global placement, scan stitched
+     - -0.211
+     - -0.447
+     - -0.532 (no repair)
+     - not routed
+     - not routed
+     - 0.86 (57.0% utilization)
+     - place-1.rst
