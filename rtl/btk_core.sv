@@ -75,7 +75,7 @@ module btk_core
   logic [31:0] tab_rdata;
 
   // registers
-  logic        run;
+  logic        port_run;
   logic        pix_path_reset;
   logic        bist_start;
   logic        bist_invert;
@@ -166,7 +166,7 @@ module btk_core
   logic [REC_BITS-1:0]   ro_wdata;
   logic                  ro_grant;
   logic [REC_BITS-1:0]   ro_rdata;
-  logic [15:0]           last_labels;
+  logic [27:0]           last_labels;
 
   // spots
   logic                       sp_valid;
@@ -319,7 +319,7 @@ module btk_core
     .tab_wdata          (tab_wdata),
     .tab_ack            (tab_ack),
     .tab_rdata          (tab_rdata),
-    .run                (run),
+    .port_run           (port_run),
     .pix_path_reset     (pix_path_reset),
     .bist_start         (bist_start),
     .bist_invert        (bist_invert),
@@ -341,6 +341,7 @@ module btk_core
     .beta               (beta),
     .max_misses         (max_misses),
     .window_busy        (lb_window_active | readout_busy),
+    .bist_en            (bist_en),
     .bist_done          (bist_done),
     .bist_fail          (bist_fail),
     .window_dropped     (lb_dropped),
@@ -349,10 +350,12 @@ module btk_core
     .pixel_window_start (px_valid & px_sow),
     .pixel_window_end   (px_valid & px_eow),
     .pixel_abort        (px_abort),
+    .window_complete    (lb_eow | lb_dropped),
     .report_sent        (report_sent),
     .window_done        (report_sent),
     .last_labels        (last_labels[7:0]),
     .last_spots         (last_labels[15:8]),
+    .last_window        (last_labels[27:16]),
     .bist_flags         (bist_flags),
     .perf_pixel         (perf_pixel),
     .perf_fifo          (perf_fifo_busy),
@@ -373,7 +376,7 @@ module btk_core
     .win_row        (win_row),
     .win_cols       (win_width),
     .win_rows       (win_height),
-    .run            (run),
+    .run            (port_run),
     .win_toggle     (win_toggle),
     .px_valid       (px_valid),
     .px_data        (px_data),
@@ -582,6 +585,7 @@ module btk_core
     .moments_done   (moments_done),
     .rpt_first_word (rpt_first_word),
     .rpt_busy       (rpt_busy),
+    .window_number  (tr_window),
     .readout_busy   (readout_busy),
     .ro_req         (ro_req),
     .ro_write       (ro_write),

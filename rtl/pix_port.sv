@@ -2,8 +2,8 @@
 // We count rows and columns from the registered frame and line valid, compare
 // them with the window that was active at frame start, and write every window
 // pixel with its markers into the pixel FIFO one pix_clk after the pad register.
-// A frame that ends inside its window writes an abandon entry, which the read
-// side turns into px_abort, the abort of every core pixel stage.
+// A frame or a window line that ends inside the window writes an abandon entry,
+// which the read side turns into px_abort, the abort of every core pixel stage.
 module pix_port
   import btk_pkg::*;
 (
@@ -202,6 +202,18 @@ module pix_port
   assign is_eol = (col_count == use_col_last);
   assign is_last_row = (row_count == use_row_last);
 
+  // abandon
+  // A window opens only at its first pixel while run is set, so after an abandon
+  // the rest of the frame is not written, and a frame taken before RUN cleared
+  // or BIST started gives no window that starts later.
+  logic window_pixel;
+  logic line_short;
+  logic abandon;
+
+  assign window_pixel = in_window && (window_open || (is_sow && run_sync));
+  assign line_short = lval_previous && !pad_lval && (col_count <= col_last);
+  assign abandon = window_open && (frame_end || line_short);
+
   // write stage
   logic                  write_valid;
   logic [ENTRY_BITS-1:0] write_entry;
@@ -211,10 +223,10 @@ module pix_port
       write_valid <= 1'b0;
       window_open <= 1'b0;
     end else begin
-      write_valid <= in_window || (frame_end && window_open);
-      if (in_window && is_sow) begin
+      write_valid <= window_pixel || abandon;
+      if (window_pixel && is_sow) begin
         window_open <= 1'b1;
-      end else if ((in_window && is_eol && is_last_row) || frame_end) begin
+      end else if ((window_pixel && is_eol && is_last_row) || abandon) begin
         window_open <= 1'b0;
       end
     end
@@ -225,7 +237,7 @@ module pix_port
     write_entry[SOW] <= is_sow;
     write_entry[EOL] <= is_eol;
     write_entry[LAST_ROW] <= is_last_row;
-    write_entry[ABANDON] <= !in_window;
+    write_entry[ABANDON] <= !window_pixel;
   end
 
   // crossing

@@ -20,6 +20,7 @@ module readout
   input  logic                                moments_done,
   input  logic                                rpt_first_word,
   input  logic                                rpt_busy,
+  input  logic [11:0]                         window_number,
   output logic                                readout_busy,
 
   output logic                                ro_req,
@@ -40,7 +41,7 @@ module readout
   output logic                                sp_overflow,
 
   output logic                                readable_half,
-  output logic [15:0]                         last_labels
+  output logic [27:0]                         last_labels
 );
 
   typedef enum logic [2:0] {
@@ -257,7 +258,7 @@ module readout
         PASS2: begin
           if (pass2_finish) begin
             readable_half <= !readable_half;
-            last_labels <= {root_count, label_count};
+            last_labels <= {window_number, root_count, label_count};
             state <= IDLE;
           end
         end

@@ -40,7 +40,7 @@ module regfile
   input  logic [31:0] tab_rdata,
 
   // control
-  output logic        run,
+  output logic        port_run,
   output logic        pix_path_reset,
   output logic        bist_start,
   output logic        bist_invert,
@@ -68,6 +68,7 @@ module regfile
 
   // status
   input  logic        window_busy,
+  input  logic        bist_en,
   input  logic        bist_done,
   input  logic        bist_fail,
   input  logic        window_dropped,
@@ -76,16 +77,19 @@ module regfile
   input  logic        pixel_window_start,
   input  logic        pixel_window_end,
   input  logic        pixel_abort,
+  input  logic        window_complete,
   input  logic        report_sent,
   input  logic        window_done,
   input  logic [7:0]  last_labels,
   input  logic [7:0]  last_spots,
+  input  logic [11:0] last_window,
   input  logic [10:0] bist_flags,
   input  logic        perf_pixel,
   input  logic        perf_fifo,
   output logic        irq
 );
 
+  logic        run;
   logic        local_select;
   logic        local_ack;
   logic        local_access;
@@ -105,6 +109,9 @@ module regfile
   logic [31:0] perf_fifo_cycles;
   logic [7:0]  status_value;
   logic        pixel_window_open;
+  logic        window_pending;
+  logic [4:0]  busy_tail;
+  logic        status_busy;
   logic        clear_pixels;
   logic        clear_fifo_cycles;
   logic        window_aborted;
@@ -163,6 +170,7 @@ module regfile
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+      port_run <= 1'b0;
       pix_path_reset <= 1'b0;
       bist_invert <= 1'b0;
       bist_start <= 1'b0;
@@ -191,12 +199,13 @@ module regfile
       reseed <= 1'b0;
       track_clear <= 1'b0;
       win_commit <= 1'b0;
+      port_run <= run && !bist_en;
       if (reg_write) begin
         case (index)
           REG_CTRL: begin
             run <= bus_wdata[0];
             pix_path_reset <= bus_wdata[1];
-            bist_start <= bus_wdata[2];
+            bist_start <= bus_wdata[2] && !bus_wdata[0] && !run && !status_busy && !bist_en;
             reseed <= bus_wdata[3];
             track_clear <= bus_wdata[4];
             bist_invert <= bus_wdata[5];
@@ -252,18 +261,43 @@ module regfile
     end
   end
 
-  // a pixel path abort counts only while a window is open
+  // window in the pixel stream, then the tail of its table write-back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixel_window_open <= 1'b0;
-    end else if (pixel_abort || pixel_window_end) begin
-      pixel_window_open <= 1'b0;
-    end else if (pixel_window_start) begin
-      pixel_window_open <= 1'b1;
+      busy_tail <= '0;
+    end else begin
+      if (pixel_abort || pixel_window_end) begin
+        pixel_window_open <= 1'b0;
+      end else if (pixel_window_start) begin
+        pixel_window_open <= 1'b1;
+      end
+      // The tail holds busy for 31 cycles after the window leaves the port,
+      // which covers the last tile write-back and the wait before readout.
+      if (pixel_window_open && (pixel_abort || pixel_window_end)) begin
+        busy_tail <= '1;
+      end else if (busy_tail != '0) begin
+        busy_tail <= busy_tail - 5'd1;
+      end
     end
   end
 
-  assign window_aborted = pixel_abort && pixel_window_open;
+  assign status_busy = pixel_window_open || (busy_tail != '0) || window_busy;
+
+  // a pixel path abort counts until the labeler has passed the window's last pixel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_pending <= 1'b0;
+    end else if (pixel_abort) begin
+      window_pending <= 1'b0;
+    end else if (pixel_window_start) begin
+      window_pending <= 1'b1;
+    end else if (window_complete) begin
+      window_pending <= 1'b0;
+    end
+  end
+
+  assign window_aborted = pixel_abort && window_pending;
 
   // sticky status, W1C, a new event wins over the clear
   assign status_events = {report_sent, window_aborted, spot_saturated, label_overflow, window_dropped};
@@ -278,7 +312,7 @@ module regfile
     end
   end
 
-  assign status_value = {status_sticky, bist_fail, bist_done, window_busy};
+  assign status_value = {status_sticky, bist_fail, bist_done, status_busy};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -337,7 +371,7 @@ module regfile
       REG_STATUS: read_value = {24'd0, status_value};
       REG_IRQ_MASK: read_value = {24'd0, irq_mask, 1'b0};
       REG_WINDOW_COUNT: read_value = {16'd0, window_count};
-      REG_LAST_LABELS: read_value = {16'd0, last_spots, last_labels};
+      REG_LAST_LABELS: read_value = {4'd0, last_window, last_spots, last_labels};
       REG_BIST_RESULT: read_value = {21'd0, bist_flags};
       REG_PERF_PIXELS: read_value = perf_pixels;
       REG_PERF_FIFO_CYCLES: read_value = perf_fifo_cycles;
