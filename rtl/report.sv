@@ -1,9 +1,10 @@
 // Report port: a header and one six-word record per active track, one 16-bit word
-// per rpt_clk period. After tr_done we read every slot's active flag, one slot a
-// cycle, to count the tracks for the header. Each word is built on the rising
-// edge of clk at which rpt_clk rises and copied into the launch flops on the next
-// falling edge, so the port changes 5 ns after rpt_clk rises and then holds for
-// a whole rpt_clk period.
+// per rpt_clk period. From tr_done on we read every slot's active flag, one slot a
+// cycle, and the first header word leaves while the last two slots are read, so
+// the count is ready for the second. Each word is built on the rising edge of clk
+// at which rpt_clk rises and copied into the launch flops on the next falling
+// edge, so the port changes 5 ns after rpt_clk rises and then holds for a whole
+// rpt_clk period.
 module report #(
   parameter int N_TRACKS = btk_pkg::N_TRACKS
 ) (
@@ -54,7 +55,6 @@ module report #(
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
-    HEADER_WINDOW,
     HEADER_FLAGS,
     RECORD,
     FINISH
@@ -67,6 +67,11 @@ module report #(
   logic [N_TRACKS-1:0] active_mask;
   logic [15:0]         word;
   logic                word_valid;
+  logic                window_word_sent;
+  logic                scanning;
+
+  // slot 0 is read in the tr_done cycle itself
+  assign scanning = (state == SCAN) || ((state == IDLE) && (pending || tr_done));
 
   // remaining slots in order
   logic [N_TRACKS-1:0] after_current;
@@ -124,6 +129,7 @@ module report #(
       active_mask <= '0;
       word <= 16'b0;
       word_valid <= 1'b0;
+      window_word_sent <= 1'b0;
       rpt_first_word <= 1'b0;
       report_sent <= 1'b0;
     end else begin
@@ -132,34 +138,30 @@ module report #(
       if (tr_done) begin
         pending <= 1'b1;
       end
+
       case (state)
-        IDLE: begin
-          if (pending) begin
-            pending <= tr_done;
-            state <= SCAN;
-            slot <= 4'b0;
-          end
-        end
-
-        // one slot per cycle
-        SCAN: begin
-          for (int i = 0; i < N_TRACKS; i++) begin
-            if (slot == 4'(i)) begin
-              active_mask[i] <= tr_active;
+        // one slot per cycle, the window word within the last two
+        IDLE, SCAN: begin
+          if (scanning) begin
+            for (int i = 0; i < N_TRACKS; i++) begin
+              if (slot == 4'(i)) begin
+                active_mask[i] <= tr_active;
+              end
             end
-          end
-          if (slot == 4'(N_TRACKS - 1)) begin
-            state <= HEADER_WINDOW;
-          end else begin
-            slot <= slot + 4'b1;
-          end
-        end
-
-        HEADER_WINDOW: begin
-          if (tick) begin
-            word <= {4'hB, tr_window};
-            word_valid <= 1'b1;
-            state <= HEADER_FLAGS;
+            if (tick && !window_word_sent && (int'(slot) >= N_TRACKS - 2)) begin
+              word <= {4'hB, tr_window};
+              word_valid <= 1'b1;
+              window_word_sent <= 1'b1;
+            end
+            if (slot == 4'(N_TRACKS - 1)) begin
+              state <= HEADER_FLAGS;
+            end else begin
+              slot <= slot + 4'b1;
+              state <= SCAN;
+            end
+            if (state == IDLE) begin
+              pending <= 1'b0;
+            end
           end
         end
 
@@ -193,7 +195,9 @@ module report #(
           if (tick) begin
             word <= 16'b0;
             word_valid <= 1'b0;
+            window_word_sent <= 1'b0;
             report_sent <= 1'b1;
+            slot <= 4'b0;
             state <= IDLE;
           end
         end

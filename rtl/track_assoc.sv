@@ -1,8 +1,9 @@
 // One track slot: gated nearest-neighbour association, conflict loss, start and drop.
 // During the spot stream the slot measures each spot against its prediction and
 // keeps the nearest one inside the gate. After the stream a nearer slot holding
-// the same spot takes it away, and the filter then updates the state. Nothing
-// that the report reads changes before that update.
+// the same spot takes it away. The status that the report reads settles in the
+// last conflict check, and the filter then updates the state from flags held
+// since then.
 module track_assoc #(
   parameter int INDEX = 0
 ) (
@@ -35,7 +36,6 @@ module track_assoc #(
   output logic [15:0] spot_distance,
   // update, same for every slot
   input  logic        step_first,
-  input  logic        step_axis_y,
   input  logic        step_velocity,
   input  logic        step_predict,
   input  logic        booth_one,
@@ -44,7 +44,7 @@ module track_assoc #(
   input  logic        write_position,
   input  logic        write_velocity,
   input  logic        write_prediction,
-  input  logic        finish,
+  input  logic        settle,
   input  logic        clear,
   // track state
   output logic        active,
@@ -111,22 +111,41 @@ module track_assoc #(
   logic same_spot;
   logic lower_slot;
   logic loses;
+  logic spot_final;
 
   always_comb begin
     same_spot = resolve && resolve_has_spot && (resolve_index == spot_index);
     lower_slot = int'(resolve_slot) < INDEX;
     loses = same_spot && ((resolve_distance < spot_distance) || ((resolve_distance == spot_distance) && lower_slot));
+    spot_final = has_spot && !loses;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       has_spot <= 1'b0;
-    end else if (clear || finish) begin
+    end else if (clear || settle) begin
       has_spot <= 1'b0;
     end else if (keep) begin
       has_spot <= 1'b1;
     end else if (loses) begin
       has_spot <= 1'b0;
+    end
+  end
+
+  // slot status for the filter, held from settle to the next one
+  logic update_enable;
+  logic update_spot;
+  logic update_starting;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_enable <= 1'b0;
+      update_spot <= 1'b0;
+      update_starting <= 1'b0;
+    end else if (settle) begin
+      update_enable <= active || start_pending;
+      update_spot <= spot_final;
+      update_starting <= start_pending;
     end
   end
 
@@ -140,7 +159,6 @@ module track_assoc #(
     .start_zx        (start_zx),
     .start_zy        (start_zy),
     .step_first      (step_first),
-    .step_axis_y     (step_axis_y),
     .step_velocity   (step_velocity),
     .step_predict    (step_predict),
     .booth_one       (booth_one),
@@ -149,9 +167,9 @@ module track_assoc #(
     .write_position  (write_position),
     .write_velocity  (write_velocity),
     .write_prediction(write_prediction),
-    .enable          (active || start_pending),
-    .has_spot        (has_spot),
-    .starting        (start_pending),
+    .enable          (update_enable),
+    .has_spot        (update_spot),
+    .starting        (update_starting),
     .px              (px),
     .py              (py),
     .x               (x),
@@ -178,7 +196,7 @@ module track_assoc #(
       start_pending <= 1'b0;
     end else if (start) begin
       start_pending <= 1'b1;
-    end else if (finish) begin
+    end else if (settle) begin
       start_pending <= 1'b0;
       if (start_pending) begin
         active <= 1'b1;
@@ -186,7 +204,7 @@ module track_assoc #(
         coast <= 1'b0;
         misses <= 4'b0;
         count <= spot_count;
-      end else if (active && has_spot) begin
+      end else if (active && spot_final) begin
         is_new <= 1'b0;
         coast <= 1'b0;
         misses <= 4'b0;

@@ -1,9 +1,8 @@
 // Alpha-beta filter state of one track slot with its serial multiply-accumulate.
-// One 28-bit adder forms 256 * base + residual * coefficient in five radix-4
-// Booth steps, so x, y, vx and vy take five steps each and px, py one each.
-// The products use the kept residual whether or not the spot survives, and the
-// write picks the coasting value instead, so the first steps can run before
-// the conflicts between slots are settled.
+// Each axis has its own 28-bit adder, which forms 256 * base + residual * coefficient
+// in five radix-4 Booth steps, so x and y take five steps together, vx and vy the
+// next five, and px and py one more. The products use the kept residual whether or
+// not the spot survived, and the write picks the coasting value instead.
 module track_filter (
   input  logic        clk,
   // kept residual and new track
@@ -15,7 +14,6 @@ module track_filter (
   input  logic [15:0] start_zy,
   // update step, same for every slot
   input  logic        step_first,
-  input  logic        step_axis_y,
   input  logic        step_velocity,
   input  logic        step_predict,
   input  logic        booth_one,
@@ -24,7 +22,7 @@ module track_filter (
   input  logic        write_position,
   input  logic        write_velocity,
   input  logic        write_prediction,
-  // slot status
+  // slot status, held through the update
   input  logic        enable,
   input  logic        has_spot,
   input  logic        starting,
@@ -37,113 +35,113 @@ module track_filter (
   output logic [15:0] vy
 );
 
-  logic [18:0] residual_x;
-  logic [18:0] residual_y;
-  logic [25:0] accumulator;
+  // axis 0 is x, axis 1 is y
+  logic [18:0] keep_residual [2];
+  logic [15:0] start_position [2];
+  logic [17:0] prediction [2];
+  logic [17:0] position [2];
+  logic [15:0] velocity [2];
 
-  // residual of the kept spot
-  always_ff @(posedge clk) begin
-    if (keep) begin
-      residual_x <= keep_dx;
-      residual_y <= keep_dy;
+  assign keep_residual[0] = keep_dx;
+  assign keep_residual[1] = keep_dy;
+  assign start_position[0] = start_zx;
+  assign start_position[1] = start_zy;
+
+  assign px = prediction[0];
+  assign py = prediction[1];
+  assign x = position[0];
+  assign y = position[1];
+  assign vx = velocity[0];
+  assign vy = velocity[1];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_axis
+    logic [18:0] residual;
+    logic [25:0] accumulator;
+
+    // residual of the kept spot
+    always_ff @(posedge clk) begin
+      if (keep) begin
+        residual <= keep_residual[axis];
+      end
     end
-  end
 
-  // velocity of a slot without a spot, zero for a new track
-  logic [15:0] hold_vx;
-  logic [15:0] hold_vy;
+    // first addend
+    // The velocity product of a new track is never written, and the prediction
+    // step reads the velocity just written, so both take the stored velocity.
+    logic [17:0] base;
+    logic [27:0] addend_a;
 
-  always_comb begin
-    hold_vx = starting ? 16'b0 : vx;
-    hold_vy = starting ? 16'b0 : vy;
-  end
-
-  // first addend
-  logic [17:0] base;
-  logic [27:0] addend_a;
-
-  // The prediction adds x to v, whose base selection the velocity steps share.
-  always_comb begin
-    if (step_velocity || step_predict) begin
-      base = step_axis_y ? {{2{hold_vy[15]}}, hold_vy} : {{2{hold_vx[15]}}, hold_vx};
-    end else begin
-      base = step_axis_y ? py : px;
-    end
-    addend_a = step_first ? {{10{base[17]}}, base} : {accumulator[25:0], 2'b0};
-  end
-
-  // Booth partial product
-  logic [18:0] multiplicand;
-  logic [19:0] partial;
-  logic [27:0] addend_b;
-  logic [27:0] sum;
-
-  always_comb begin
-    if (step_predict) begin
-      multiplicand = step_axis_y ? {y[17], y} : {x[17], x};
-    end else begin
-      multiplicand = step_axis_y ? residual_y : residual_x;
-    end
-    if (booth_two) begin
-      partial = {multiplicand, 1'b0};
-    end else if (booth_one) begin
-      partial = {multiplicand[18], multiplicand};
-    end else begin
-      partial = 20'b0;
-    end
-    addend_b = {{8{partial[19]}}, partial} ^ {28{booth_negative}};
-    sum = addend_a + addend_b + {27'b0, booth_negative};
-  end
-
-  // the partial sums stay inside 26 bits, only the last one needs 28
-  always_ff @(posedge clk) begin
-    accumulator <= sum[25:0];
-  end
-
-  // results
-  logic [17:0] position;
-  logic [15:0] velocity;
-  logic [17:0] prediction;
-
-  always_comb begin
-    position = sum[25:8];
-    if (sum[27] && (sum[26:23] != 4'hF)) begin
-      velocity = 16'h8000;
-    end else if (!sum[27] && (sum[26:23] != 4'h0)) begin
-      velocity = 16'h7FFF;
-    end else begin
-      velocity = sum[23:8];
-    end
-    if (sum[18] != sum[17]) begin
-      prediction = sum[18] ? 18'h20000 : 18'h1FFFF;
-    end else begin
-      prediction = sum[17:0];
-    end
-  end
-
-  // A new track takes its position into px and py at once. The report reads
-  // only active slots, so a free slot may change while a report is leaving.
-  always_ff @(posedge clk) begin
-    if (enable && write_position && !step_axis_y) begin
-      x <= has_spot ? position : px;
-    end
-    if (enable && write_position && step_axis_y) begin
-      y <= has_spot ? position : py;
-    end
-    if (enable && write_velocity && !step_axis_y) begin
-      vx <= has_spot ? velocity : hold_vx;
-    end
-    if (enable && write_velocity && step_axis_y) begin
-      vy <= has_spot ? velocity : hold_vy;
-    end
-    if (start) begin
-      px <= {2'b0, start_zx};
-      py <= {2'b0, start_zy};
-    end else if (enable && write_prediction) begin
-      if (step_axis_y) begin
-        py <= prediction;
+    always_comb begin
+      if (step_velocity || step_predict) begin
+        base = {{2{velocity[axis][15]}}, velocity[axis]};
       end else begin
-        px <= prediction;
+        base = prediction[axis];
+      end
+      addend_a = step_first ? {{10{base[17]}}, base} : {accumulator, 2'b0};
+    end
+
+    // Booth partial product
+    logic [18:0] multiplicand;
+    logic [19:0] partial;
+    logic [27:0] addend_b;
+    logic [27:0] sum;
+
+    always_comb begin
+      multiplicand = step_predict ? {position[axis][17], position[axis]} : residual;
+      if (booth_two) begin
+        partial = {multiplicand, 1'b0};
+      end else if (booth_one) begin
+        partial = {multiplicand[18], multiplicand};
+      end else begin
+        partial = 20'b0;
+      end
+      addend_b = {{8{partial[19]}}, partial} ^ {28{booth_negative}};
+      sum = addend_a + addend_b + {27'b0, booth_negative};
+    end
+
+    // the partial sums stay inside 26 bits, only the last one needs 28
+    always_ff @(posedge clk) begin
+      accumulator <= sum[25:0];
+    end
+
+    // results
+    logic [17:0] new_position;
+    logic [15:0] new_velocity;
+    logic [17:0] new_prediction;
+
+    always_comb begin
+      new_position = sum[25:8];
+      if (sum[27] && (sum[26:23] != 4'hF)) begin
+        new_velocity = 16'h8000;
+      end else if (!sum[27] && (sum[26:23] != 4'h0)) begin
+        new_velocity = 16'h7FFF;
+      end else begin
+        new_velocity = sum[23:8];
+      end
+      if (sum[18] != sum[17]) begin
+        new_prediction = sum[18] ? 18'h20000 : 18'h1FFFF;
+      end else begin
+        new_prediction = sum[17:0];
+      end
+    end
+
+    // A new track takes its position into the prediction at once. The report
+    // reads only active slots, so a free slot may change while a report leaves.
+    always_ff @(posedge clk) begin
+      if (enable && write_position) begin
+        position[axis] <= has_spot ? new_position : prediction[axis];
+      end
+      if (enable && write_velocity) begin
+        if (has_spot) begin
+          velocity[axis] <= new_velocity;
+        end else if (starting) begin
+          velocity[axis] <= 16'b0;
+        end
+      end
+      if (start) begin
+        prediction[axis] <= {2'b0, start_position[axis]};
+      end else if (enable && write_prediction) begin
+        prediction[axis] <= new_prediction;
       end
     end
   end

@@ -2,9 +2,10 @@
 // Candidate spots pass the divider and are measured by every track slot at once,
 // and a spot that falls inside no gate starts a track in the lowest free slot.
 // After the window's last spot, conflicts between slots are settled one slot per
-// cycle, then all slots update together once no report is leaving, and tr_done
-// follows. The next window's spots must not arrive before tr_done, which the
-// window drop rule upstream ensures.
+// cycle. Once no report is leaving, the slots' status settles in the last check
+// and tr_done follows, while the filters finish each value ahead of the report
+// word that carries it. The next window's spots must not arrive before tr_done,
+// which the window drop rule upstream ensures.
 module track_unit #(
   parameter int N_TRACKS = btk_pkg::N_TRACKS
 ) (
@@ -123,7 +124,6 @@ module track_unit #(
 
   // spot beside the slots' distance stage
   logic                  match_valid;
-  logic                  match_end;
   logic [15:0]           match_zx;
   logic [15:0]           match_zy;
   logic [12:0]           match_count;
@@ -132,10 +132,8 @@ module track_unit #(
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       match_valid <= 1'b0;
-      match_end <= 1'b0;
     end else begin
       match_valid <= spot_valid;
-      match_end <= spot_end;
     end
   end
 
@@ -148,7 +146,6 @@ module track_unit #(
 
   // spot beside the start decision
   logic        start_valid;
-  logic        start_end;
   logic [15:0] start_zx;
   logic [15:0] start_zy;
   logic [12:0] start_count;
@@ -156,10 +153,8 @@ module track_unit #(
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       start_valid <= 1'b0;
-      start_end <= 1'b0;
     end else begin
       start_valid <= match_valid;
-      start_end <= match_end;
     end
   end
 
@@ -170,41 +165,46 @@ module track_unit #(
   end
 
   // sequencer
+  // The checks start in the cycle after spot_end. The last spot is kept two cycles
+  // before, and its start decision falls in the first check. The filters start
+  // two cycles before the slots settle, since their first write comes five steps
+  // in, and settle falls in the last check, so a loss found there still counts.
   typedef enum logic [1:0] {
     STREAM,
     RESOLVE,
-    HOLD,
-    UPDATE
+    HOLD
   } phase_t;
 
   phase_t     phase;
   logic [3:0] resolve_slot;
   logic       resolve;
   logic       engine_start;
+  logic [1:0] start_delay;
+  logic       settle;
   logic       engine_running;
-  logic [2:0] engine_product;
+  logic [1:0] engine_product;
   logic [2:0] engine_digit;
   logic       engine_last;
 
   assign resolve = (phase == RESOLVE);
+  assign settle = start_delay[1];
 
-  // The first product writes x five steps after it starts, so it may start five
-  // cycles before the last conflict check. No report can begin meanwhile,
-  // because reports start only on tr_done.
   always_comb begin
     engine_start = !engine_running && !rpt_busy;
-    engine_start = engine_start && (((phase == RESOLVE) && (int'(resolve_slot) >= N_TRACKS - 5)) || (phase == HOLD));
-    engine_last = engine_running && (engine_product == 3'd5);
+    engine_start = engine_start && (((phase == RESOLVE) && (resolve_slot == 4'(N_TRACKS - 3))) || (phase == HOLD));
+    engine_last = engine_running && (engine_product == 2'd2);
   end
 
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       phase <= STREAM;
       resolve_slot <= 4'b0;
+      start_delay <= 2'b0;
     end else begin
+      start_delay <= {start_delay[0], engine_start};
       case (phase)
         STREAM: begin
-          if (start_end) begin
+          if (spot_end) begin
             phase <= RESOLVE;
             resolve_slot <= 4'b0;
           end
@@ -212,16 +212,11 @@ module track_unit #(
         RESOLVE: begin
           resolve_slot <= resolve_slot + 4'b1;
           if (resolve_slot == 4'(N_TRACKS - 1)) begin
-            phase <= (engine_running || engine_start) ? UPDATE : HOLD;
+            phase <= settle ? STREAM : HOLD;
           end
         end
         HOLD: begin
           if (engine_start) begin
-            phase <= UPDATE;
-          end
-        end
-        UPDATE: begin
-          if (engine_last) begin
             phase <= STREAM;
           end
         end
@@ -231,10 +226,13 @@ module track_unit #(
   end
 
   // filter step sequence
-  // Four products of five Booth digits each (x alpha, y alpha, x beta, y beta),
-  // then one step each for px and py, which the report never reads.
+  // Two products of five Booth digits each, both axes at once (alpha, then beta),
+  // then one step for px and py. Counted from the start, x and y are final after
+  // 6 cycles, vx and vy after 11 and px and py after 12. The report reads x no
+  // earlier than N_TRACKS + 7 cycles and vx no earlier than N_TRACKS + 11, and a
+  // spot sent in the tr_done cycle meets px and py 12 cycles after the start.
   logic       next_running;
-  logic [2:0] next_product;
+  logic [1:0] next_product;
   logic [2:0] next_digit;
 
   always_comb begin
@@ -243,15 +241,15 @@ module track_unit #(
     next_digit = engine_digit;
     if (engine_start) begin
       next_running = 1'b1;
-      next_product = 3'd0;
+      next_product = 2'd0;
       next_digit = 3'd4;
     end else if (engine_last) begin
       next_running = 1'b0;
     end else if (engine_running) begin
-      if ((engine_product < 3'd4) && (engine_digit != 3'd0)) begin
+      if ((engine_product < 2'd2) && (engine_digit != 3'd0)) begin
         next_digit = engine_digit - 3'd1;
       end else begin
-        next_product = engine_product + 3'd1;
+        next_product = engine_product + 2'd1;
         next_digit = 3'd4;
       end
     end
@@ -260,7 +258,7 @@ module track_unit #(
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       engine_running <= 1'b0;
-      engine_product <= 3'd0;
+      engine_product <= 2'd0;
       engine_digit <= 3'd0;
     end else begin
       engine_running <= next_running;
@@ -273,7 +271,6 @@ module track_unit #(
   logic [9:0] coefficient;
   logic [2:0] booth_bits;
   logic       step_first;
-  logic       step_axis_y;
   logic       step_velocity;
   logic       step_predict;
   logic       booth_one;
@@ -282,10 +279,9 @@ module track_unit #(
   logic       write_position;
   logic       write_velocity;
   logic       write_prediction;
-  logic       finish;
 
   always_comb begin
-    coefficient = {2'b0, (next_product < 3'd2) ? alpha : beta};
+    coefficient = {2'b0, (next_product == 2'd0) ? alpha : beta};
     case (next_digit)
       3'd4: booth_bits = {coefficient[9:8], coefficient[7]};
       3'd3: booth_bits = coefficient[7:5];
@@ -298,7 +294,6 @@ module track_unit #(
   always_ff @(posedge clk_b or negedge rst_n) begin
     if (!rst_n) begin
       step_first <= 1'b0;
-      step_axis_y <= 1'b0;
       step_velocity <= 1'b0;
       step_predict <= 1'b0;
       booth_one <= 1'b0;
@@ -307,14 +302,12 @@ module track_unit #(
       write_position <= 1'b0;
       write_velocity <= 1'b0;
       write_prediction <= 1'b0;
-      finish <= 1'b0;
       tr_done <= 1'b0;
     end else begin
-      step_first <= (next_digit == 3'd4) || (next_product >= 3'd4);
-      step_axis_y <= next_product[0];
-      step_velocity <= (next_product == 3'd2) || (next_product == 3'd3);
-      step_predict <= (next_product >= 3'd4);
-      if (next_product >= 3'd4) begin
+      step_first <= (next_digit == 3'd4) || (next_product == 2'd2);
+      step_velocity <= (next_product == 2'd1);
+      step_predict <= (next_product == 2'd2);
+      if (next_product == 2'd2) begin
         booth_one <= 1'b1;
         booth_two <= 1'b0;
         booth_negative <= 1'b0;
@@ -323,11 +316,10 @@ module track_unit #(
         booth_two <= (booth_bits == 3'b100) || (booth_bits == 3'b011);
         booth_negative <= booth_bits[2];
       end
-      write_position <= next_running && (next_product < 3'd2) && (next_digit == 3'd0);
-      write_velocity <= next_running && ((next_product == 3'd2) || (next_product == 3'd3)) && (next_digit == 3'd0);
-      write_prediction <= next_running && (next_product >= 3'd4);
-      finish <= next_running && (next_product == 3'd3) && (next_digit == 3'd0);
-      tr_done <= finish;
+      write_position <= next_running && (next_product == 2'd0) && (next_digit == 3'd0);
+      write_velocity <= next_running && (next_product == 2'd1) && (next_digit == 3'd0);
+      write_prediction <= next_running && (next_product == 2'd2);
+      tr_done <= settle;
     end
   end
 
@@ -359,10 +351,10 @@ module track_unit #(
       end
       if (sp_valid && sp_sat) begin
         pending_saturated <= 1'b1;
-      end else if (finish) begin
+      end else if (settle) begin
         pending_saturated <= 1'b0;
       end
-      if (finish) begin
+      if (settle) begin
         tr_spots <= pending_roots;
         tr_overflow <= pending_overflow;
         tr_saturated <= pending_saturated;
@@ -470,7 +462,6 @@ module track_unit #(
       .spot_index      (slot_spot_index[i]),
       .spot_distance   (slot_distance[i]),
       .step_first      (step_first),
-      .step_axis_y     (step_axis_y),
       .step_velocity   (step_velocity),
       .step_predict    (step_predict),
       .booth_one       (booth_one),
@@ -479,7 +470,7 @@ module track_unit #(
       .write_position  (write_position),
       .write_velocity  (write_velocity),
       .write_prediction(write_prediction),
-      .finish          (finish),
+      .settle          (settle),
       .clear           (clear_tracks),
       .active          (slot_active[i]),
       .is_new          (slot_new[i]),
