@@ -57,8 +57,8 @@ row changes as its test or run lands.
      - serious
      - Both passes and the report end before the next window's first interior
        pixel reaches the labeler, and an earlier window is dropped whole. The
-       least gap is (60 + N + B) x 10 ns - (2 P_L + 2) T_pix, with B the larger
-       of the report (2 + 12 A) and pass 2 (N + 2 R + 4), at most 5.76 us -
+       least gap is (37 + N + B) x 10 ns - (2 P_L + 2) T_pix, with B the larger
+       of the report (2 + 12 A) and pass 2 (N + 2 R + 4), at most 5.53 us -
        (2 P_L + 2) T_pix.
      - ``+test=windows`` (windows at the least gap, inside the band and below
        the drop bound, with N = R = 128)
@@ -129,12 +129,12 @@ row changes as its test or run lands.
      - The pixel-side stages count in pixel clocks, so at 10 MHz the report
        latency is about 204 cycles.
      - minor
-     - One pixel clock stage at most after the pad register. The latency is
-       2 T_pix + 74 + N cycles at 4 tracks, which meets 200 cycles at 80 MHz
-       only up to 123 labels. Reading all active flags at once and updating x
-       and y in parallel give 2 T_pix + 60 + N.
-     - ``+test=workload`` (latency at N = 128, at 80 and 12.5 MHz)
-     - open
+     - One pixel clock stage at most after the pad register. The track unit
+       updates x and y in parallel and signals the report before the update
+       ends, which gives 2 T_pix + 51 + N cycles at 4 tracks: 181.5 at 80 MHz
+       and 195 at 12.5 MHz for 128 labels.
+     - ``+test=workload`` (latency on a dense window at 80 MHz)
+     - passes (177 cycles measured)
    * - R13
      - The plan credited the lockup latch with half a shift cycle of hold, but
        the launching clock is high for only 5 ns of its 40.

@@ -192,15 +192,15 @@ clock period. For window k, let N be its label count, R its spot count, A the
 active tracks in its report, and B the larger of 2 + 12 A and N + 2 R + 4.
 Then:
 
-* G >= (60 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is processed.
-* G < (49 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is dropped.
+* G >= (37 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is processed.
+* G < (26 + N + B) x 10 ns - (2 P_L + 2) T_pix: window k+1 is dropped.
 * In between, either can happen.
 
 Each SPI record read during window k's readout moves both bounds up by 10 ns.
 A dropped window gives no report, counts as no window and sets ``STATUS[3]``.
 Its pixels still enter the background statistics. In the worst case (N = R =
 128) a 32-column window with lines of 33 pixel clocks at 80 MHz needs windows
-4.91 us apart. Windows of 232 columns or more at 80 MHz, or of 40 columns or
+4.68 us apart. Windows of 220 columns or more at 80 MHz, or of 40 columns or
 more at 12.5 MHz, are processed at any spacing that the sensor rules allow.
 
 
@@ -218,13 +218,12 @@ One report is sent for each processed window, none for a dropped or aborted
 one. A report is 2 + 6 A words, where A is the number of active tracks after the
 window's update, sent on consecutive ``rpt_clk`` cycles with ``rpt_valid`` high.
 Between reports ``rpt_valid`` is low for at least one ``rpt_clk`` cycle and
-``rpt_data`` is 0. Word 0 comes at most 2 T_pix + 74 + N core cycles after the
+``rpt_data`` is 0. Word 0 comes at most 2 T_pix + 51 + N core cycles after the
 pixel clock edge that carries the window's last pixel, measured to the
 ``rpt_clk`` edge at which the receiver takes it. Here N is the window's label
 count and T_pix the pixel clock period in core cycles. This holds when no SPI
 record read meets the readout, and each such read adds one cycle. At 80 MHz the
-bound is 204.5 cycles for 128 labels, and 200 cycles or less for up to 123
-labels.
+bound is 181.5 cycles for 128 labels, and 195 cycles at 12.5 MHz.
 
 .. list-table:: Report words
    :header-rows: 1
@@ -536,8 +535,9 @@ Registers are 32 bits. Unlisted bits read 0 and ignore writes.
 
 Register behaviour:
 
-* ``RUN`` = 1 lets the sensor port take frames. Clearing it lets a window in
-  progress finish and stops the port at the next frame start.
+* ``RUN`` = 1 lets the sensor port take frames. Clearing it lets a window whose
+  first pixel has already entered finish. A frame that has started but whose
+  window has not yet begun gives no window.
 * ``PIX_RESET`` = 1 holds the pixel path in reset (see Resets).
 * ``BIST_START`` is taken only while ``RUN`` is 0, ``STATUS[0]`` is 0 and BIST
   is not running, and only from a write that leaves ``RUN`` at 0. Otherwise it

@@ -931,24 +931,24 @@ the worst case of each unit, read from the RTL. N is the window's label count.
      - N + 4
      - start, one record a cycle, last spot, ``sp_end``
    * - track unit
-     - 33
-     - input register, 8 divider stages, association (2), conflicts, 21-cycle
-       update and ``tr_done``. Add N_TRACKS - 5 above 5 tracks.
+     - 14
+     - input register, 8 divider stages, association, conflict checks (one a
+       slot) and ``tr_done``. The alpha-beta update runs on after ``tr_done``
+       and each value is final before the word that carries it leaves. Add
+       one cycle for each track above 4.
    * - report
-     - 10
-     - active scan (N_TRACKS cycles), wait for ``rpt_clk``, launch, receiver
-       edge
+     - 6
+     - active scan (one slot a cycle, word 0 leaving during the last two),
+       wait for ``rpt_clk``, launch, receiver edge. Add one cycle for each
+       track above 4.
    * - total
-     - 2 T_pix + 74 + N
-     - 2 T_pix + 202 at N = 128
+     - 2 T_pix + 51 + N
+     - 2 T_pix + 179 at N = 128
 
-At 80 MHz the worst case is 204.5 cycles at N = 128, and the 200-cycle bound
-holds for up to 123 labels. At 12.5 MHz (2 T_pix = 16 cycles) it holds for up
-to 110 labels. The requirement is therefore not met for the largest label
-counts. Reading the active flags of all slots at once instead of one slot a
-cycle saves N_TRACKS cycles, and updating x and y in parallel in each slot
-saves 10. That would give 2 T_pix + 60 + N, within 200 cycles for every label
-count at pixel clocks of 16.7 MHz and above, and 190.5 cycles at 80 MHz.
+At 80 MHz the worst case is 181.5 cycles at N = 128, and at 12.5 MHz (2 T_pix
+= 16 cycles) it is 195, so the 200-cycle bound holds for every label count
+down to the lowest supported pixel clock of 12.5 MHz. The workload run of the
+testbench measured 177 cycles on a dense 256 x 64 window.
 
 An SPI record read that meets pass 1 takes one of its slots. Pass 1 lasts at
 most 132 cycles (33 SPI periods), which holds at most two SPI requests, so
@@ -968,17 +968,17 @@ filter and background, after at least 2 cycles of FIFO crossing.
 After word 0 of window k, the report ends 2 + 12 A cycles later (A active
 tracks) and pass 2 ends N + 2 R + 4 cycles later (R roots: a read for each
 label, an idle slot and a write for each root). Let B be the larger of the two.
-Window k's busy time then ends at most 2 T_pix + (74 + N + B) cycles after its
-last pixel, and at least 2 T_pix + (68 + N + B) cycles after it. With the
+Window k's busy time then ends at most 2 T_pix + (51 + N + B) cycles after its
+last pixel, and at least 2 T_pix + (45 + N + B) cycles after it. With the
 14 + 2 to 5 cycles of window k+1's first beat::
 
-    processed          G >= (60 + N + B) x 10 ns - (2 P_L + 2) T_pix
-    dropped            G <  (49 + N + B) x 10 ns - (2 P_L + 2) T_pix
+    processed          G >= (37 + N + B) x 10 ns - (2 P_L + 2) T_pix
+    dropped            G <  (26 + N + B) x 10 ns - (2 P_L + 2) T_pix
 
 Between the two bounds the outcome depends on clock phases, and ``STATUS[3]``
 and the missing report show which it was. Each SPI record read that meets either
 pass adds 10 ns. The worst case is N = R = 128, where B = 388 and the least gap
-is 5.76 us - (2 P_L + 2) T_pix.
+is 5.53 us - (2 P_L + 2) T_pix.
 
 .. list-table:: Least gap G_min for N = R = 128 and P_L = W + 1
    :header-rows: 1
@@ -988,16 +988,16 @@ is 5.76 us - (2 P_L + 2) T_pix.
      - 32
      - 64
      - 128
-     - 232 and more
+     - 220 and more
    * - 80 MHz
-     - 5.51 us
-     - 4.91 us
-     - 4.11 us
-     - 2.51 us
+     - 5.28 us
+     - 4.68 us
+     - 3.88 us
+     - 2.28 us
      - none
    * - 12.5 MHz
-     - 4.16 us
-     - 0.32 us
+     - 3.93 us
+     - 0.09 us
      - none
      - none
      - none
@@ -1005,7 +1005,7 @@ is 5.76 us - (2 P_L + 2) T_pix.
 "None" means that any frame sequence that meets the sensor protocol is
 processed. For example a 64-column window with lines of 65 pixel clocks at 80
 MHz, 105 labels and 105 roots gives B = 319. The next window is processed at G
->= 3.19 us and dropped below 3.08 us.
+>= 2.96 us and dropped below 2.85 us.
 
 SPI read turnaround
 -------------------
