@@ -13,7 +13,7 @@ module btk_tb;
   localparam real WRITE_TO_FRAME_NS = 500.0;
   localparam real WRITE_EFFECT_NS = 210.0;
   localparam real SPI_HALF_NS = 20.0;
-  localparam real BUSY_END_NS = 4500.0;
+  localparam real REPORT_WAIT_NS = 4500.0;
   localparam int WINDOW_GAP_CYCLES = 400;
 
   // chip pins
@@ -130,7 +130,6 @@ module btk_tb;
   bit [7:0] irq_mask_shadow = 8'h00;
   bit [31:0] map_shadow [8192];
   bit map_written [8192];
-  int readable_window = 0;
   bit perf_exact = 1'b1;
 
   // output checks that follow the chip state
@@ -143,9 +142,11 @@ module btk_tb;
   int expected_lengths [$];
   int expected_windows [$];
   realtime expected_last_pixel [$];
+  int expected_labels [$];
   int compared = 0;
   int worst_latency = 0;
   int last_latency = 0;
+  int latency_slack = 0;
 
   // errors and the end of a run
 
@@ -239,12 +240,13 @@ module btk_tb;
 
   // reports against the model
 
-  task automatic push_expected(input bit [15:0] report [$]);
+  task automatic push_expected(input bit [15:0] report [$], input int labels);
     foreach (report[i])
       expected_words.push_back(report[i]);
     expected_lengths.push_back(report.size());
     expected_windows.push_back(windows_sent);
     expected_last_pixel.push_back(u_sensor.last_pixel_time);
+    expected_labels.push_back(labels);
   endtask
 
   function automatic string words_text(input bit [15:0] words [$]);
@@ -277,15 +279,24 @@ module btk_tb;
     begin
       int want_length;
       int window;
+      int labels;
       realtime last_pixel;
+      real latency_bound;
       want_length = expected_lengths.pop_front();
       window = expected_windows.pop_front();
       last_pixel = expected_last_pixel.pop_front();
+      labels = expected_labels.pop_front();
       for (int i = 0; i < want_length; i++)
         want.push_back(expected_words.pop_front());
       last_latency = int'((first_time - last_pixel) / clk_period + 0.5);
       if (last_latency > worst_latency)
         worst_latency = last_latency;
+
+      // word 0 bound, with a cycle for each record read that may meet the readout
+      latency_bound = 2.0 * pix_period / clk_period + real'(51 + labels + latency_slack);
+      if ((first_time - last_pixel) / clk_period > latency_bound)
+        fail($sformatf("report of window %0d: word 0 %0.1f cycles after the last pixel, bound %0.1f at %0d labels",
+                       window, (first_time - last_pixel) / clk_period, latency_bound, labels));
       if (verbose)
         $display("%t report of window %0d: %0d words, latency %0d cycles", $realtime, window, length,
                  last_latency);
@@ -306,6 +317,7 @@ module btk_tb;
       expected_lengths.delete();
       expected_windows.delete();
       expected_last_pixel.delete();
+      expected_labels.delete();
     end
   endtask
 
@@ -391,8 +403,7 @@ module btk_tb;
         map_written[address & 13'h1FFF] = 1'b1;
       end
       SPACE_TABLE:
-        if (address < 256)
-          model.write_table(address, value);
+        model.write_table(address, value);
       default: ;
     endcase
   endfunction
@@ -418,15 +429,15 @@ module btk_tb;
           end
         end
         SPACE_TABLE: begin
-          want = (a < 256) ? model.read_table(a) : 32'h0;
-          if (a < 256 && !model.table_known(a)) begin
-            fail($sformatf("model does not know tile %0d", a));
+          want = model.read_table(a);
+          if (!model.table_known(a)) begin
+            fail($sformatf("model does not know table address %04h", a));
             continue;
           end
         end
         default: begin
-          want = (a < 1024) ? model.read_record(a) : 32'h0;
-          if (a < 1024 && !model.record_known(a))
+          want = model.read_record(a);
+          if (!model.record_known(a))
             continue;
         end
       endcase
@@ -492,11 +503,7 @@ module btk_tb;
   endfunction
 
   function automatic bit [31:0] reg_expected(input int index);
-    bit [31:0] value;
-    value = model.read_reg(index);
-    if (index == int'(REG_LAST_LABELS))
-      value[27:16] = 12'(readable_window);
-    return value;
+    return model.read_reg(index);
   endfunction
 
   task automatic check_regs(input int first, input int count);
@@ -629,12 +636,12 @@ module btk_tb;
   task automatic reset_release(input bit keep_memories = 1'b1, input real spi_delay_ns = RESET_TO_SPI_NS);
     model.chip_reset(keep_memories);
     irq_mask_shadow = 8'h00;
-    readable_window = 0;
     perf_exact = 1'b1;
     expected_words.delete();
     expected_lengths.delete();
     expected_windows.delete();
     expected_last_pixel.delete();
+    expected_labels.delete();
     rst_n = 1'b1;
     u_spi.cs_rise_time = $realtime + spi_delay_ns - u_spi.idle_ns;
     rpt_rise_time = 0.0;
@@ -706,7 +713,6 @@ module btk_tb;
 
   task automatic window_processed();
     windows_sent++;
-    readable_window = model.window_count & 16'h0FFF;
     if (verbose)
       $display("%t window %0d: %0d labels, %0d spots", $realtime, windows_sent, model.label_count,
                model.spots.size());
@@ -779,7 +785,7 @@ module btk_tb;
           if (!model.report_known())
             fail($sformatf("model report rests on %0d unknown map words and %0d unknown tiles",
                            unknown_maps(), unknown_tiles()));
-          push_expected(report);
+          push_expected(report, model.last_label_count());
         end
       end
     join
@@ -802,10 +808,10 @@ module btk_tb;
         scn.process(processed, 1'b0, report);
         scn.process(model, 1'b1, unused);
         compared_before = compared;
-        push_expected(report);
+        push_expected(report, processed.last_label_count());
       end
     join
-    #(BUSY_END_NS);
+    #(REPORT_WAIT_NS);
     was_dropped = (compared == compared_before);
     if (was_dropped) begin
       for (int i = 0; i < report.size(); i++)
@@ -813,6 +819,7 @@ module btk_tb;
       void'(expected_lengths.pop_back());
       void'(expected_windows.pop_back());
       void'(expected_last_pixel.pop_back());
+      void'(expected_labels.pop_back());
       windows_sent++;
     end else begin
       model = processed;
@@ -962,22 +969,24 @@ module btk_tb;
     for (int i = 0; i < 6; i++)
       check_maps((i * 1471 + 97) & 13'h1FFF, 1);
 
-    // table: a burst, the last tile, and addresses past it
+    // table: a burst, the last tile, and addresses past it, which alias
     words.delete();
     for (int i = 0; i < 8; i++)
       words.push_back(table_word(100 + 10 * i, 2 + i, i % 4));
     spi_write(SPACE_TABLE, 0, words);
-    words.delete();
-    words.push_back(32'h8765_4321);
+    words = '{32'h8765_4321};
     spi_write(SPACE_TABLE, 255, words);
-    spi_write(SPACE_TABLE, 256, words);
-    spi_read(SPACE_TABLE, 0, 8, got);
-    foreach (got[i])
-      if (got[i] != model.read_table(i))
-        fail($sformatf("tile %0d reads %h, model %h", i, got[i], model.read_table(i)));
-    spi_read(SPACE_TABLE, 255, 2, got);
-    if (got[0] != 32'h8765_4321 || got[1] != 0)
-      fail($sformatf("tiles 255 and 256 read %h %h", got[0], got[1]));
+    words = '{32'h1234_5678};
+    spi_write(SPACE_TABLE, 256 + 3, words);
+    spi_check(SPACE_TABLE, 0, 8);
+    spi_read(SPACE_TABLE, 511, 5, got);
+    if (got[0] != 32'h8765_4321 || got[4] != 32'h1234_5678)
+      fail($sformatf("table addresses 511 and 515 read %h %h, tiles 255 and 3 hold 87654321 12345678", got[0],
+                     got[4]));
+    compare_space(SPACE_TABLE, 511, got);
+    words = '{32'h0101_0101, 32'h0202_0202, 32'h0303_0303, 32'h0404_0404};
+    spi_write(SPACE_TABLE, 8190, words);
+    spi_check(SPACE_TABLE, 254, 4);
 
     // a frame running when rst_n rises is ignored
     reset_low();
@@ -1053,8 +1062,12 @@ module btk_tb;
     spi_write(SPACE_RECORDS, 0, words);
     check_records(0, 1);
     spi_read(SPACE_RECORDS, 1024, 2, got);
-    if (got[0] != 0 || got[1] != 0)
-      fail($sformatf("record addresses 1024 and 1025 read %h %h", got[0], got[1]));
+    if (!model.record_known(0))
+      fail("model does not know record 0");
+    else if (got[0] != model.read_record(0) || got[1] != model.read_record(1))
+      fail($sformatf("record addresses 1024 and 1025 read %h %h, record 0 holds %h %h", got[0], got[1],
+                     model.read_record(0), model.read_record(1)));
+    spi_check(SPACE_RECORDS, 6144 + 8, 8);
 
     // spi_cs_n rises half a clock after the last edge of each write
     for (int i = 0; i < 4; i++) begin
@@ -1080,6 +1093,31 @@ module btk_tb;
     u_sensor.back_porch = 4;
     u_sensor.front_porch = 4;
     u_sensor.frame_gap = gap - 9;
+  endtask
+
+  // Gap bounds in pixel clocks after the window in scn, from its label, spot
+  // and track counts: processed from gap_min, dropped up to gap_drop.
+  task automatic gap_bounds(output int gap_min, output int gap_drop);
+    btk_model probe;
+    bit [15:0] report [$];
+    int labels;
+    int roots;
+    int tracks;
+    int busy;
+    int line_period;
+    real lead_ns;
+    probe = new model;
+    scn.process(probe, 1'b0, report);
+    labels = probe.last_label_count();
+    roots = probe.last_spot_count();
+    tracks = (report.size() - 2) / 6;
+    busy = (2 + 12 * tracks > labels + 2 * roots + 4) ? 2 + 12 * tracks : labels + 2 * roots + 4;
+    line_period = win_col + win_width + u_sensor.right_margin + u_sensor.line_gap;
+    lead_ns = real'(2 * line_period + 2) * pix_period;
+    gap_min = int'($ceil((real'(37 + labels + busy) * clk_period - lead_ns) / pix_period));
+    gap_drop = int'($ceil((real'(26 + labels + busy) * clk_period - lead_ns) / pix_period)) - 1;
+    $display("window of %0d labels, %0d spots, %0d tracks: processed from a gap of %0d pixel clocks, dropped up to %0d",
+             labels, roots, tracks, gap_min, gap_drop);
   endtask
 
   task automatic test_windows();
@@ -1114,9 +1152,6 @@ module btk_tb;
     u_sensor.right_margin = 0;
     u_sensor.bottom_margin = 0;
     setup_window(0, 0, 64, 40, 120);
-    gap_min = int'($ceil(BUSY_END_NS / pix_period - (2 * 65 + 2)));
-    gap_drop = int'($floor(((2 * 128 - 13) * clk_period) / pix_period)) - (2 * 65 + 2) - 2;
-    $display("least gap %0d pixel clocks, drop below %0d", gap_min, gap_drop);
     gap_frames(400);
     few_spots(120, 6);
     send_window();
@@ -1125,9 +1160,10 @@ module btk_tb;
     for (int trial = 0; trial < 3; trial++) begin
       int gap;
       realtime a_last;
+      blob_scene(120);
+      gap_bounds(gap_min, gap_drop);
       gap = (trial == 0) ? gap_min : (trial == 1) ? gap_min - 1 : gap_drop;
       gap_frames(gap);
-      blob_scene(120);
       send_window();
       a_last = u_sensor.last_pixel_time;
       few_spots(120, 6, trial + 1);
@@ -1140,8 +1176,7 @@ module btk_tb;
       end else begin
         send_window(1'b1);
       end
-      $display("gap %0d pixel clocks (%0.1f ns) after a window of %0d labels", gap,
-               u_sensor.first_pixel_time - a_last, model.readable_labels);
+      $display("gap %0d pixel clocks (%0.1f ns)", gap, u_sensor.first_pixel_time - a_last);
       drain_reports();
       check_regs(0, 21);
       check_and_clear_status();
@@ -1274,6 +1309,25 @@ module btk_tb;
     send_window();
     drain_reports();
 
+    // misses stop at 15, so with MAX_MISSES at 15 the tracks coast on
+    reg_write(REG_MAX_MISSES, 15);
+    set_window(2, 1, 64, 8);
+    u_sensor.frame_gap = 40;
+    rows.delete();
+    cols.delete();
+    for (int w = 0; w < 17; w++) begin
+      beacons(rows, cols);
+      send_window();
+      if (w == 14)
+        for (int t = 0; t < N_TRACKS; t++)
+          if (!model.track_active[t] || model.track_misses[t] != 15)
+            fail($sformatf("track %0d in the model: active %b, %0d misses", t, model.track_active[t],
+                           model.track_misses[t]));
+    end
+    drain_reports();
+    u_sensor.frame_gap = WINDOW_GAP_CYCLES;
+    set_window(2, 1, 64, 24);
+
     // Bright pixels on the border give spots of zero weight and no track. A
     // seed window of a flat scene first makes every weight exactly 0.
     reg_write(REG_GATE, 16 * 256);
@@ -1361,6 +1415,7 @@ module btk_tb;
     real offsets [4];
     offsets = '{100.0, 500.0, 1000.0, 1700.0};
     start_chip();
+    latency_slack = 1;
     u_sensor.line_gap = 16;
     setup_window(1, 1, 64, 40, 120);
 
@@ -1600,9 +1655,6 @@ module btk_tb;
   // pixreset: pixel path reset at window row 30
 
   task automatic test_pixreset();
-    btk_model complete;
-    bit [15:0] unused [$];
-    bit [31:0] words [$];
     real row_ns;
     start_chip();
     setup_window(3, 2, 32, 40, 120);
@@ -1618,8 +1670,6 @@ module btk_tb;
     // reset while row 30 enters, released while pix_fval is still high
     blob_scene(120, 2, 26);
     scn.rect(30, 1, 30, 30, 2000);
-    complete = new model;
-    scn.process(complete, 1'b0, unused);
     fork
       send_ignored_frame();
       begin
@@ -1635,27 +1685,13 @@ module btk_tb;
           fail("pix_fval low when the pixel path reset ended");
       end
     join
-    model.abort_window(30);
+    model.abort_window_with_pixels(scn.px, 30);
     perf_exact = 1'b0;
 
-    // finished tile rows hold the complete window's words, the others their old ones
-    for (int tile_row = 0; tile_row < 5; tile_row++) begin
-      spi_read(SPACE_TABLE, tile_row * 32, 4, words);
-      foreach (words[i]) begin
-        int tile;
-        tile = tile_row * 32 + i;
-        if (model.table_known(tile)) begin
-          if (words[i] != model.read_table(tile))
-            fail($sformatf("tile %0d of an unfinished row reads %h, old word %h", tile, words[i],
-                           model.read_table(tile)));
-        end else begin
-          if (words[i] != complete.read_table(tile))
-            fail($sformatf("tile %0d of a finished row reads %h, model %h", tile, words[i],
-                           complete.read_table(tile)));
-          model.write_table(tile, complete.read_table(tile));
-        end
-      end
-    end
+    // finished tile rows hold the window's new words, the others their old ones
+    if (unknown_tiles() != 0)
+      fail($sformatf("model does not know %0d tiles after the abort at row 30", unknown_tiles()));
+    check_table();
     check_regs(0, 21);
     check_and_clear_status();
 
