@@ -179,9 +179,10 @@ module track_assoc #(
   );
 
   // start, misses and drop
-  logic [4:0] misses_next;
+  logic [3:0] misses_next;
 
-  assign misses_next = {1'b0, misses} + 5'd1;
+  // misses stop at 15, so MAX_MISSES = 15 keeps a coasting track for ever
+  assign misses_next = (misses == 4'd15) ? 4'd15 : misses + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,10 +211,10 @@ module track_assoc #(
         misses <= 4'b0;
         count <= spot_count;
       end else if (active) begin
-        active <= (misses_next <= {1'b0, max_misses});
+        active <= (misses_next <= max_misses);
         is_new <= 1'b0;
         coast <= 1'b1;
-        misses <= misses_next[3:0];
+        misses <= misses_next;
         count <= 13'b0;
       end
     end
