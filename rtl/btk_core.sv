@@ -48,6 +48,8 @@ module btk_core
   logic rst_core_n;
   logic rst_pix_n;
   logic rst_spi_n;
+  logic rst_spi_toggle_n;
+  logic spi_ready;
 
   // SPI bus and clients
   logic        bus_req;
@@ -255,42 +257,46 @@ module btk_core
 
   // test control
   test_ctrl u_test_ctrl (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .pix_clk        (pix_clk),
-    .spi_sck        (spi_sck),
-    .spi_cs_n       (spi_cs_n),
-    .test_mode      (test_mode),
-    .scan_en        (scan_en),
-    .pix_path_reset (pix_path_reset),
-    .clk_g0         (clk_g0),
-    .clk_g1         (clk_g1),
-    .clk_g2         (clk_g2),
-    .clk_g3         (clk_g3),
-    .pix_clk_g      (pix_clk_g),
-    .spi_clk_g      (spi_clk_g),
-    .rst_core_n     (rst_core_n),
-    .rst_pix_n      (rst_pix_n),
-    .rst_spi_n      (rst_spi_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pix_clk          (pix_clk),
+    .spi_sck          (spi_sck),
+    .spi_cs_n         (spi_cs_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .pix_path_reset   (pix_path_reset),
+    .clk_g0           (clk_g0),
+    .clk_g1           (clk_g1),
+    .clk_g2           (clk_g2),
+    .clk_g3           (clk_g3),
+    .pix_clk_g        (pix_clk_g),
+    .spi_clk_g        (spi_clk_g),
+    .rst_core_n       (rst_core_n),
+    .rst_pix_n        (rst_pix_n),
+    .rst_spi_n        (rst_spi_n),
+    .rst_spi_toggle_n (rst_spi_toggle_n),
+    .spi_ready        (spi_ready)
   );
 
   // host port and registers
   spi_slave u_spi_slave (
-    .spi_clk     (spi_clk_g),
-    .spi_rst_n   (rst_spi_n),
-    .spi_cs_n    (spi_cs_n),
-    .spi_mosi    (spi_mosi),
-    .spi_miso    (spi_miso),
-    .spi_miso_en (spi_miso_en),
-    .clk         (clk_g3),
-    .rst_n       (rst_core_n),
-    .bus_req     (bus_req),
-    .bus_write   (bus_write),
-    .bus_space   (bus_space),
-    .bus_addr    (bus_addr),
-    .bus_wdata   (bus_wdata),
-    .bus_ack     (bus_ack),
-    .bus_rdata   (bus_rdata)
+    .spi_clk      (spi_clk_g),
+    .spi_rst_n    (rst_spi_n),
+    .toggle_rst_n (rst_spi_toggle_n),
+    .spi_cs_n     (spi_cs_n),
+    .spi_mosi     (spi_mosi),
+    .spi_miso     (spi_miso),
+    .spi_miso_en  (spi_miso_en),
+    .clk          (clk_g3),
+    .rst_n        (rst_core_n),
+    .spi_ready    (spi_ready),
+    .bus_req      (bus_req),
+    .bus_write    (bus_write),
+    .bus_space    (bus_space),
+    .bus_addr     (bus_addr),
+    .bus_wdata    (bus_wdata),
+    .bus_ack      (bus_ack),
+    .bus_rdata    (bus_rdata)
   );
 
   regfile u_regfile (

@@ -7,6 +7,7 @@ module spi_slave (
   // shift side
   input  logic        spi_clk,
   input  logic        spi_rst_n,
+  input  logic        toggle_rst_n,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
@@ -15,6 +16,7 @@ module spi_slave (
   // core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        spi_ready,
   output logic        bus_req,
   output logic        bus_write,
   output logic [1:0]  bus_space,
@@ -115,8 +117,8 @@ module spi_slave (
   end
 
   // Requests toward the core, cleared by the chip reset only
-  always_ff @(posedge spi_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge spi_clk or negedge toggle_rst_n) begin
+    if (!toggle_rst_n) begin
       write_toggle <= 1'b0;
       read_toggle <= 1'b0;
     end else begin
@@ -146,7 +148,7 @@ module spi_slave (
   // A word whose data have not come back in the turnaround is sent as zero.
   btk_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_ack_sync (
     .clk   (spi_clk),
-    .rst_n (rst_n),
+    .rst_n (toggle_rst_n),
     .d     (ack_toggle),
     .q     (ack_synced)
   );
@@ -161,6 +163,8 @@ module spi_slave (
     .q     ({write_synced, read_synced})
   );
 
+  // Until spi_ready the seen flags follow the synchronized toggles, so toggles
+  // left over from power-up post no request.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_req <= 1'b0;
@@ -168,6 +172,9 @@ module spi_slave (
       write_seen <= 1'b0;
       read_seen <= 1'b0;
       ack_toggle <= 1'b0;
+    end else if (!spi_ready) begin
+      write_seen <= write_synced;
+      read_seen <= read_synced;
     end else if (bus_req) begin
       if (bus_ack) begin
         bus_req <= 1'b0;

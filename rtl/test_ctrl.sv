@@ -20,7 +20,9 @@ module test_ctrl (
   output logic       spi_clk_g,
   output logic       rst_core_n,
   output logic       rst_pix_n,
-  output logic       rst_spi_n
+  output logic       rst_spi_n,
+  output logic       rst_spi_toggle_n,
+  output logic       spi_ready
 );
 
   logic       shift;
@@ -32,6 +34,9 @@ module test_ctrl (
   logic       cs_high;
   logic       spi_armed;
   logic       spi_frame_rst_n;
+  logic [4:0] wake;
+  logic       wake_release;
+  logic       spi_toggle_rst_n;
 
   assign shift = test_mode & scan_en;
 
@@ -151,7 +156,28 @@ module test_ctrl (
     end
   end
 
-  assign spi_frame_rst_n = ~spi_cs_n & spi_armed;
+  // SPI wake-up steps
+  always_ff @(posedge clk_g3 or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wake <= '0;
+    end else begin
+      wake <= {wake[3:0], 1'b1};
+    end
+  end
+
+  // With spi_sck stopped, a reset that is low from power-up may never clear the
+  // SPI flops in simulation. We release both SPI resets for step 1 and assert them
+  // again at step 2, so they fall while spi_sck is idle. Each step changes one
+  // bit of the thermometer code, so neither reset can glitch.
+  assign wake_release = wake[0] & ~wake[1];
+  assign spi_toggle_rst_n = wake_release | wake[2];
+
+  // The toggles clear at step 2 and the core synchronizers hold them from step 4.
+  // The core takes requests from step 5 on.
+  assign spi_ready = wake[4];
+
+  // Arming takes three edges, so it can't keep the frame reset high at step 2.
+  assign spi_frame_rst_n = wake_release | (~spi_cs_n & spi_armed);
 
   // In test mode the SPI shift logic takes rst_n alone, so spi_cs_n can't
   // clear chain flops during shift.
@@ -160,6 +186,13 @@ module test_ctrl (
     .clk1   (rst_n),
     .select (test_mode),
     .clk    (rst_spi_n)
+  );
+
+  btk_clkmux u_spi_toggle_reset_mux (
+    .clk0   (spi_toggle_rst_n),
+    .clk1   (rst_n),
+    .select (test_mode),
+    .clk    (rst_spi_toggle_n)
   );
 
 endmodule
