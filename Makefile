@@ -13,6 +13,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 MODES := func shift capture bist
+CI_CHECKS ?= lock,design,bench
 
 include tools/tools.mk
 
@@ -129,8 +130,8 @@ scan: $(PLACED).def
 
 # what continuous integration runs on every landing
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	$(MAKE) place check equiv early
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(OUT)/signoff-ci
+	$(MAKE) place check equiv scan early
 
 clean:
 	rm -rf $(OUT)
