@@ -11,6 +11,10 @@ global_placement -timing_driven -density $density -random_seed $seed
 # slew, capacitance and fanout, then legal rows
 estimate_parasitics -placement
 repair_design
+
+# setup repair on estimated wires, so that placed timing is judged after the
+# sizing that any later stage would do anyway
+repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
 
