@@ -28,7 +28,7 @@ row changes as its test or run lands.
      - The counter counts only while ``scan_en`` is high and is held at 0
        otherwise.
      - scan shift simulation with one, two and three capture edges
-     - planned
+     - passes on the stitched netlist
    * - R2
      - The pixel and SPI domains were muxed onto ``clk`` above the group gates,
        so in shift their flops pulsed four times per shift cycle and lost bits.
@@ -38,7 +38,7 @@ row changes as its test or run lands.
        to the group.
      - scan shift simulation through every chain, clock skew measurement in
        capture
-     - planned
+     - shift passes; skew not yet measured (no clock tree)
    * - R3
      - After ``rst_n`` rises with ``spi_sck`` idle, a synchronizer on
        ``spi_sck`` takes the first two edges of the next frame, and the header
@@ -49,7 +49,7 @@ row changes as its test or run lands.
        falls. The first frame may start 80 ns after ``rst_n`` rises.
      - ``+test=resets`` (access in the first frame after reset, ``rst_n``
        released in mid-frame)
-     - planned
+     - passes
    * - R4
      - A 32-column window with a 16-clock line gap allocates labels while the
        second readout pass of the last window still uses the table and the
@@ -62,7 +62,7 @@ row changes as its test or run lands.
        (2 P_L + 2) T_pix.
      - ``+test=windows`` (windows at the least gap, inside the band and below
        the drop bound, with N = R = 128)
-     - planned
+     - passes
    * - R5
      - One bright pixel settles its tile at mean 9B + 0.14P and deviation
        0.24P, so at k = 4 a stationary beacon falls below its own threshold.
@@ -70,7 +70,7 @@ row changes as its test or run lands.
      - A pixel above the threshold enters the tile statistics as the tile's
        mean.
      - ``+test=background`` (stationary beacon over many windows at k = 4)
-     - planned
+     - passes
    * - R6
      - Between tile rows there are about 4 + 1.25 H core cycles (H the line
        gap) for 33 or more table accesses.
@@ -83,7 +83,7 @@ row changes as its test or run lands.
        ``pix_fval`` low give.
      - ``+test=background`` (no line gap, 8-row windows at the shortest frame
        gap, table against the model)
-     - planned
+     - passes
    * - R7
      - With data launched on the falling edge of ``rpt_clk``, the report port
        kept about 0.2 ns of setup margin.
@@ -91,7 +91,7 @@ row changes as its test or run lands.
      - Data are launched on the falling edge of ``clk``, 5 ns after ``rpt_clk``
        rises, from flops at 18 contiguous pads.
      - sign-off timing of the report outputs at slow and fast
-     - planned
+     - not yet run (no routed layout)
    * - R8
      - Launched on the falling edge, ``spi_miso`` needs about 6.2 ns against 6
        ns at a 10 pF load.
@@ -99,14 +99,14 @@ row changes as its test or run lands.
      - Launch on the rising edge after the master's sample, which gives 26 ns.
        The least clock-to-pin delay is stated for the master's hold.
      - sign-off timing of ``spi_miso``, ``+test=spi`` (mode 0 master sampling)
-     - planned
+     - bench passes; timing not yet run
    * - R9
      - A 2,800 um die leaves 300 um a side for 337 um of ring, pads and seal,
        so the core is 56% full.
      - serious
      - The die is the core plus 2 x 337 um, about 2,900 um.
      - utilization script on the placed chip
-     - planned
+     - 57% placed, sized at 53%
    * - R10
      - A saturated 17 x 17 spot at the east edge gives mxx of about 1.15e12,
        over 2^40, and a whole-window label needs 258 bits.
@@ -115,7 +115,7 @@ row changes as its test or run lands.
        the fields take 241 bits.
      - ``+test=bigspot`` (bright large spot at the east edge, a label over
        4,096 pixels)
-     - planned
+     - passes
    * - R11
      - A late pointer update brings five pixels in a row, so idle slots can be
        six cycles apart.
@@ -124,7 +124,7 @@ row changes as its test or run lands.
        slots at a fixed priority, and a one-entry queue lets a run end wait a
        cycle.
      - ``+test=workload`` (sustained window at 80 MHz, throughput figure)
-     - planned
+     - passes
    * - R12
      - The pixel-side stages count in pixel clocks, so at 10 MHz the report
        latency is about 204 cycles.
@@ -141,7 +141,7 @@ row changes as its test or run lands.
      - minor
      - The figure is corrected to 5 ns. No design change.
      - scan shift simulation (crossings)
-     - planned
+     - passes on the stitched netlist
    * - S1
      - A tile of mean 100 and deviation 4 at k = 4 sees its level rise to 130.
        Each pixel enters as 100, the deviation decays, and the tile stays
@@ -151,7 +151,7 @@ row changes as its test or run lands.
      - Seed windows after ``rst_n``, a ``WIN_SIZE`` write or ``RESEED``, a
        reseed after three mostly clipped windows, and ``DEV_FLOOR``.
      - ``+test=background`` (level step, zero table)
-     - planned
+     - passes
    * - S2
      - At 25 MHz, ``spi_cs_n`` rises 20 ns after the last edge of a write and
        resets the data before the core has taken them.
@@ -159,7 +159,7 @@ row changes as its test or run lands.
      - The request, address and data are held in flops that only the chip reset
        clears. The frame timing is stated.
      - ``+test=spi`` (``spi_cs_n`` right after the last edge)
-     - planned
+     - passes
    * - S3
      - A record read during pass 1 of a 128-label window waits over 100 cycles
        against 32 cycles of turnaround, and returns old data.
@@ -167,7 +167,7 @@ row changes as its test or run lands.
      - SPI comes before both readout passes at the moment port. The worst wait
        is 7 cycles and the answer is ready after 150 of 240 ns.
      - ``+test=readout`` (record reads during both passes)
-     - planned
+     - passes
    * - S4
      - A pixel path reset at row 30 leaves labels, an open run and tile sums in
        the core, and the next window joins them. With ``pix_fval`` still high
@@ -176,7 +176,7 @@ row changes as its test or run lands.
      - The reset discards the incomplete window in stages 2 to 5, and the port
        waits for ``pix_fval`` low.
      - ``+test=pixreset``
-     - planned
+     - passes
    * - S5
      - After a merge, the host cannot tell merged spots from partial and older
        records.
@@ -184,7 +184,7 @@ row changes as its test or run lands.
      - Pass 2 sets ``valid`` on each root's merged record. ``LAST_LABELS`` gives
        the label count and window number of the readable half.
      - ``+test=readout`` (U-shaped spot, records against the model)
-     - planned
+     - passes
    * - S6
      - A bright pixel in row 0 makes a three-pixel label of zero weight in row
        1, and the divide 0/0 puts a false spot at the far corner.
@@ -192,4 +192,4 @@ row changes as its test or run lands.
      - A spot of zero weight is no candidate and is discarded before the
        divide.
      - ``+test=tracks`` (bright pixel on the border)
-     - planned
+     - passes

@@ -712,6 +712,15 @@ ignored until ``spi_cs_n`` has been high. The frame logic leaves reset when
 ``spi_cs_n`` falls, which the SPI timing places before the first clock edge, so
 no synchronizer on the idle ``spi_sck`` is needed.
 
+Because ``spi_sck`` does not run during the chip reset, a reset that is already
+low when the simulation starts never clears the shift side's flops there. A
+five-step wake-up counter on the core clock therefore releases the frame reset
+and the reset of the request and acknowledge toggles for one core cycle after
+``rst_core_n`` rises and drops them again at the next, so both fall while
+``spi_sck`` is idle. The core side ignores the toggles until the counter has
+stopped, 50 ns after ``rst_core_n`` is released. In silicon the level reset
+already clears these flops, and the wake-up changes nothing there.
+
 Least lengths
 -------------
 
