@@ -34,3 +34,15 @@ EQUIV_REFERENCE_RUN = $(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(EQUIV_LIBER
   --remove-port scan_out --threads $(THREADS)
 EQUIV_JOB_RUN = THREADS=$(THREADS) tclsh tools/equiv_job.tcl
 EQUIV_RUN = $(EQUIV_TOOL) --config job.yaml
+
+# RTL simulation of the testbench outside the sign-off command, with the kit's
+# cell, pad and SRAM models; a random two-state start for the reset runs
+RTL_SIM_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_LIBS)/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach macro,$(MACROS),$(KIT_LIBS)/sg13g2_sram/verilog/$(macro).v) \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_LIBS)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+RTL_SIM_RUN = $(SIM_TOOL) sim +define+FUNCTIONAL --timescale 1ns/1ps -nospecify \
+  --threads 4 $(foreach model,$(RTL_SIM_MODELS),-v $(model))
+RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
