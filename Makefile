@@ -24,7 +24,7 @@ EARLY_DIR := $(OUT)/early
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_SETUP := flow/setup.tcl tools/tools.mk
 
-.PHONY: synth floorplan place early check timing equiv scan ci clean FORCE
+.PHONY: synth floorplan place early check timing equiv scan random-start ci clean FORCE
 .DELETE_ON_ERROR:
 
 # A stage is redone when the content of what it reads changes, not its date:
@@ -128,10 +128,25 @@ early: $(PLACED).def
 scan: $(PLACED).def
 	SCAN_SIM_RUN="$(SCAN_SIM_RUN)" tests/scan/run_scan_shift.sh $(PLACED).v $(PLACED).chains $(OUT)/scan_shift
 
+# the reset run of the testbench from random start states, and once in four
+# states
+BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON))
+RANDOM_SEEDS ?= 1 2 3
+random-start:
+	@mkdir -p $(OUT)/random_start
+	@for seed in $(RANDOM_SEEDS) four-state; do \
+	  start="$(call RANDOM_START,$$seed)"; \
+	  [ $$seed = four-state ] && start=""; \
+	  log=$(OUT)/random_start/resets.$$seed.log; \
+	  $(RTL_SIM_RUN) --top btk_tb --seed 1 $$start $(RTL_FILES) $(BENCH_FILES) +test=resets +period_ns=10 > $$log 2>&1; \
+	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "random-start: $$seed failed"; exit 1; }; \
+	  echo "random-start: resets from $$seed passed"; \
+	done
+
 # what continuous integration runs on every landing
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(OUT)/signoff-ci
-	$(MAKE) place check equiv scan early
+	$(MAKE) random-start place check equiv scan early
 
 clean:
 	rm -rf $(OUT)
