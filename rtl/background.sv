@@ -142,11 +142,7 @@ module background
   assign spi_grant = tab_req && !spi_busy && !tab_ack && !cp_read && !sf_entry
                   && !wb_read_request && !wb_write_request;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(cp_read && sf_entry));
-    end
-  end
+  table_slot_free : assert property (@(posedge clk) disable iff (!rst_n) !(cp_read && sf_entry));
 
   always_comb begin
     bgtable_men = cp_read || sf_read || wb_read || wb_write || spi_grant;
@@ -506,11 +502,7 @@ module background
   end
 
   // entries arrive at least eight pixels apart and leave within eight cycles
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      assert (!(push && (shifted_valid == 2'b11)));
-    end
-  end
+  queue_room : assert property (@(posedge clk) disable iff (!rst_n) !(push && (shifted_valid == 2'b11)));
 
   // write-back sequence
   typedef enum logic [1:0] {
