@@ -13,7 +13,8 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 MODES := func shift capture bist
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
 
@@ -145,7 +146,7 @@ random-start:
 
 # what continuous integration runs on every landing
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(OUT)/signoff-ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff-ci
 	$(MAKE) random-start place check equiv scan early
 
 clean:
