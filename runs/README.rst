@@ -49,3 +49,13 @@ only shows that no repair has run yet.
      - not routed
      - 0.86 (57.0% utilization)
      - place-1.rst
+   * - place-2
+     - 56567c9
+     - global placement with setup repair, scan stitched
+     - +0.314
+     - 0
+     - -0.555 (no repair)
+     - not routed
+     - not routed
+     - 0.87 (56.9% utilization)
+     - place-2.rst
