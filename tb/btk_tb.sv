@@ -526,12 +526,30 @@ module btk_tb;
       fail($sformatf("STATUS %h gives irq %b, model %b", status[7:0], want, model.irq()));
   endtask
 
+  // STATUS[0], which the model does not follow, against what the bench knows
+  task automatic check_busy(input bit busy);
+    bit [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[0] != busy)
+      fail($sformatf("STATUS[0] reads %b %s", status[0], busy ? "inside a window" : "with no window in the chip"));
+  endtask
+
   // STATUS against the model, then its sticky bits cleared
   task automatic check_and_clear_status();
     check_reg(REG_STATUS);
+    check_busy(1'b0);
     check_irq();
     reg_write(REG_STATUS, 32'hF8);
     check_reg(REG_STATUS);
+  endtask
+
+  // PERF_PIXELS after a window that ended early, then cleared for the model
+  task automatic check_perf_pixels(input int pixels);
+    bit [31:0] value;
+    reg_read(REG_PERF_PIXELS, value);
+    if (value != pixels)
+      fail($sformatf("PERF_PIXELS %0d, %0d window pixels were sent", value, pixels));
+    reg_write(REG_PERF_PIXELS, 0);
   endtask
 
   // maps
@@ -845,6 +863,24 @@ module btk_tb;
         scn.put(r, c, 2500);
   endfunction
 
+  // Single pixels take the first labels, then two bands of seven J shapes fill
+  // rows 17 to 35. The right arm of a J starts above its left arm, so it has
+  // the lower label, and the left arm's run meets it in row 23 or 33, which
+  // merges a higher root into a lower one from the run's side.
+  function automatic void merge_scene(input int level, input int blobs);
+    scn.fill(level, 3);
+    for (int i = 0; i < blobs && i < 60; i++)
+      scn.put(2 + 4 * (i / 15), 2 + 4 * (i % 15), 2500);
+    for (int r = 18; r <= 28; r += 10)
+      for (int c = 2; c <= 50; c += 8) begin
+        for (int k = 0; k <= 4; k += 2)
+          scn.put(r + k, c + 4, 2500);
+        scn.put(r + 4, c, 2500);
+        for (int k = 0; k <= 4; k += 2)
+          scn.put(r + 6, c + k, 2500);
+      end
+  endfunction
+
   function automatic void few_spots(input int level, input int count, input int phase = 0);
     scn.fill(level, 3);
     for (int i = 0; i < count; i++)
@@ -1056,6 +1092,34 @@ module btk_tb;
     drain_reports();
     check_last_records();
 
+    // Map bursts while the correction fetches a word every four pixels: words
+    // beside the window are written and words of it are read. Short line gaps
+    // keep the fetches dense, so some requests meet a fetch.
+    u_sensor.line_gap = 2;
+    for (int w = 0; w < 3; w++) begin
+      few_spots(120, 4, 7 + w);
+      fork
+        send_window();
+        begin
+          int done_before;
+          done_before = u_sensor.windows_done;
+          words.delete();
+          for (int i = 0; i < 4; i++)
+            words.push_back(32'h5A3C_0000 ^ ((4 * w + i) * 32'h0103_0507));
+          wait (u_sensor.window_row == 0);
+          spi_write(SPACE_MAPS, map_address(2 + 7 * w, 8 + 4 * w, 0), words);
+          check_maps(map_address(3 + 7 * w, 2, 1), 4);
+          if (u_sensor.windows_done != done_before)
+            fail("map bursts ran past the window");
+          check_busy(1'b1);
+        end
+      join
+      drain_reports();
+      check_maps(map_address(2 + 7 * w, 8 + 4 * w, 0), 4);
+    end
+    check_last_records();
+    u_sensor.line_gap = 40;
+
     // records are read only
     words.delete();
     words.push_back(32'hFFFF_FFFF);
@@ -1135,6 +1199,32 @@ module btk_tb;
     end
     drain_reports();
     check_last_records();
+
+    // A frame that ends after window row 4 and a line that ends inside window
+    // row 6 abort the window, each counting only the pixels sent. The frame
+    // after them is taken normally.
+    reg_write(REG_PERF_PIXELS, 0);
+    few_spots(120, 2, 1);
+    send_ignored_frame(1 + 5);
+    model.abort_window_with_pixels(scn.px, 5);
+    check_perf_pixels(5 * 8);
+    check_and_clear_status();
+    u_sensor.short_line = 1 + 6;
+    u_sensor.short_length = 1 + 5;
+    send_ignored_frame();
+    u_sensor.short_line = -1;
+    model.abort_window_with_pixels(scn.px, 6);
+    check_perf_pixels(6 * 8 + 5);
+    check_and_clear_status();
+    for (int w = 0; w < 2; w++) begin
+      scn.fill(120, 3);
+      scn.spot(4, 3 + w, 1500, 1);
+      send_window();
+    end
+    drain_reports();
+    check_last_records();
+    check_regs(0, 21);
+    check_and_clear_status();
 
     // tallest window, one column of tiles
     setup_window(0, 2, 8, 64, 120);
@@ -1237,6 +1327,24 @@ module btk_tb;
       word = model.read_table(tile);
       if (word[15:4] < 105 || word[15:4] > 140)
         fail($sformatf("tile %0d mean %0d after the level step", tile, word[15:4]));
+    end
+    check_regs(0, 21);
+
+    // Tiles set far below the scene clip every pixel. Their clip count rises
+    // in each window, and the window after the third one seeds them again.
+    set_window(0, 1, 32, 16);
+    scn.fill(140, 3);
+    send_window();
+    drain_reports();
+    load_table(100, 1);
+    for (int w = 0; w < 4; w++) begin
+      scn.fill(140, 3);
+      send_window();
+      drain_reports();
+      check_table();
+      word = model.read_table(33);
+      if (word[31:30] != 2'((w + 1) % 4))
+        fail($sformatf("window %0d of clipped tiles: clip %0d in the model", w, word[31:30]));
     end
     check_regs(0, 21);
     finish_run();
@@ -1431,6 +1539,21 @@ module btk_tb;
       drain_reports();
     end
     check_last_records();
+
+    // J shapes after 60 and then 56 single pixels, so labels 63 to 73 in turn
+    // join lower roots, and their records are read after pass 2. The table is
+    // loaded again for each window to give every tile the same threshold.
+    for (int w = 0; w < 2; w++) begin
+      load_table(120, 4);
+      merge_scene(120, 60 - 4 * w);
+      send_window();
+      drain_reports();
+      if (model.last_label_count() != 88 - 4 * w || model.last_spot_count() != 74 - 4 * w)
+        fail($sformatf("the J scene gives %0d labels and %0d spots in the model", model.last_label_count(),
+                       model.last_spot_count()));
+      check_reg(REG_LAST_LABELS);
+      check_records(60 - 4 * w, 14, 1);
+    end
 
     // a U-shaped spot of two labels beside a plain spot
     blob_scene(120);

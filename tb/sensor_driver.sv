@@ -16,6 +16,8 @@ module sensor_driver
   int frame_gap = 16;
   int right_margin = 2;
   int bottom_margin = 1;
+  int short_line = -1;
+  int short_length = 0;
   real launch_ns = 2.0;
 
   // progress, read by the bench
@@ -64,7 +66,8 @@ module sensor_driver
 
   // One frame with the window at (col0, row0). Lines outside the window and
   // pixels beside it carry noise. A frame of line_count lines shorter than
-  // the window leaves the window unfinished. One process sends every frame.
+  // the window leaves the window unfinished, and so does a short_line of
+  // short_length pixels. One process sends every frame.
   bit frame_request = 1'b0;
   scene image;
   int col0;
@@ -95,10 +98,10 @@ module sensor_driver
 
   task automatic frame_body();
     int line_length;
-    line_length = col0 + width + right_margin;
     fval = 1'b1;
     idle(front_porch);
     for (int line = 0; line < lines; line++) begin
+      line_length = (line == short_line) ? short_length : col0 + width + right_margin;
       window_row = (line >= row0 && line < row0 + height) ? line - row0 : -1;
       lval = 1'b1;
       for (int col = 0; col < line_length; col++) begin
