@@ -267,6 +267,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
   set groups {}
   set ended 0
   set steps 0
+
+  # the last flop reaches the pad through its AND with test_mode
+  set end_gate [$block findInst scan_out_gate_$chain]
+  set gate_reaches_pad 0
+  if {$end_gate ne "NULL"} {
+    set test_mode_nets [buffered_nets [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]]
+    set gated_by_test_mode [expr {[lsearch -exact $test_mode_nets [[$end_gate findITerm B] getNet]] >= 0}]
+    foreach reached [buffered_nets [[$end_gate findITerm X] getNet]] {
+      if {$reached eq [$scan_output getNet]} {
+        set gate_reaches_pad $gated_by_test_mode
+      }
+    }
+  }
   while {$net ne "NULL" && $steps < 100000} {
     incr steps
     set next ""
@@ -277,6 +290,9 @@ for {set chain 0} {$chain < 4} {incr chain} {
       foreach iterm [$reached getITerms] {
         set pin [[$iterm getMTerm] getName]
         set inst [$iterm getInst]
+        if {$gate_reaches_pad && $inst eq $end_gate && $pin eq "A"} {
+          set ended 1
+        }
         if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
           set next $inst
         }

@@ -264,6 +264,11 @@ set tie_master [$db findMaster sg13g2_tiehi]
 if {$latch_master eq "NULL" || $tie_master eq "NULL"} {
   error "stitch: no lockup latch or tie cell in the libraries"
 }
+set and_master [$db findMaster sg13g2_and2_1]
+set test_mode_net [[[$::block findInst u_pad_test_mode] findITerm p2c] getNet]
+if {$and_master eq "NULL" || $test_mode_net eq "NULL"} {
+  error "stitch: no AND cell or test_mode net for the scan outputs"
+}
 set scan_chains $::env(OUT_CHAINS)
 set listing [open $scan_chains w]
 puts $listing "# chain position instance group"
@@ -313,11 +318,20 @@ for {set c 0} {$c < $::chain_count} {incr c} {
     set launch [lindex $segment end]
   }
 
-  # The core's scan_out is tied low in the RTL: the pad takes the chain's
-  # last flop instead.
+  # The core's scan_out is tied low in the RTL. The pad now takes the chain's
+  # last flop through an AND with test_mode, so in functional mode it stays 0
+  # as in the RTL, even when the last flop has no reset and powers up unknown.
+  set gate [odb::dbInst_create $::block $and_master scan_out_gate_$c]
+  lassign [center $launch] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $::block scan_out_core_$c]
+  [$gate findITerm X] connect $gated
   set out_pin [$out_pad($c) findITerm c2p]
   $out_pin disconnect
-  $out_pin connect $previous
+  $out_pin connect $gated
   puts "stitch: chain $c of [llength $chain($c)] flops, [join [lmap entry $segments($c) {llength [lindex $entry 1]}] {, }] in groups [join $group_order {, }]"
 }
 close $listing
