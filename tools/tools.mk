@@ -46,3 +46,7 @@ RTL_SIM_MODELS = $(KIT_LIBS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 RTL_SIM_RUN = $(SIM_TOOL) sim +define+FUNCTIONAL --timescale 1ns/1ps -nospecify \
   --threads 4 $(foreach model,$(RTL_SIM_MODELS),-v $(model))
 RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
+
+# netlist simulations: memory BIST with a planted fault, and four states after reset
+BIST_SIM_RUN = $(SIM_TOOL) sim --top bist_tb -nospecify --threads $(THREADS) -f
+XCHECK_SIM_RUN = $(SIM_TOOL) sim --top xcheck_tb -nospecify --threads $(THREADS) -f
