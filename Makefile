@@ -100,6 +100,77 @@ $(PLACED).def: $(PLACED).odb flow/write_def.tcl
 $(PLACED).png: $(PLACED).def flow/picture.tcl
 	IN_DEF=$< OUT_IMAGE=$@ MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(@:.png=.png.log) 2>&1 || { tail -20 $(@:.png=.png.log); exit 1; }
 
+# clock trees and timing repair on propagated clocks
+.PHONY: cts groute route
+CTS := $(LAYOUT_DIR)/8_cts
+cts: $(CTS).def $(CTS).png $(foreach mode,$(MODES),$(CTS).$(mode).timing)
+
+$(CTS).sha256: $(PLACED).odb flow/cts.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(CTS).odb: $(CTS).sha256
+	IN_DB=$(PLACED).odb OUT_DB=$@ $(LAYOUT_RUN) flow/cts.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^cts:' $(@:.odb=.log)
+
+# global routing, and detailed routing with antenna repair from it
+GROUTE := $(LAYOUT_DIR)/9_groute
+ROUTE := $(LAYOUT_DIR)/10_route
+ROUTE_TIME_LIMIT ?= 5400
+groute: $(GROUTE).def $(GROUTE).png $(foreach mode,$(MODES),$(GROUTE).$(mode).timing)
+route: $(ROUTE).def $(ROUTE).png $(foreach mode,$(MODES),$(ROUTE).$(mode).timing)
+
+$(GROUTE).sha256: $(CTS).odb flow/route.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(GROUTE).odb: $(GROUTE).sha256
+	IN_DB=$(CTS).odb OUT_DB=$@ OUT_CONGESTION=$(@:.odb=.congestion.rpt) OUT_ROUTABILITY=$(@:.odb=.routability.rpt) \
+	  $(LAYOUT_RUN) flow/route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep -E '^(groute:|worst slack|tns)' $(@:.odb=.log)
+
+$(ROUTE).sha256: $(GROUTE).odb flow/detail_route.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(ROUTE).odb: $(ROUTE).sha256
+	IN_DB=$(GROUTE).odb OUT_DB=$@ OUT_DRC=$(@:.odb=.drc.rpt) \
+	  ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(LAYOUT_RUN) flow/detail_route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^route:' $(@:.odb=.log)
+
+# DEF, netlist and picture of each stage after placement
+$(CTS).def $(GROUTE).def $(ROUTE).def: %.def: %.odb flow/write_def.tcl
+	IN_DB=$< OUT_DEF=$@ OUT_NETLIST=$(@:.def=.v) $(LAYOUT_RUN) flow/write_def.tcl > $(@:.def=.def.log) 2>&1 || { tail -20 $(@:.def=.def.log); exit 1; }
+$(CTS).png $(GROUTE).png $(ROUTE).png: %.png: %.def flow/picture.tcl
+	IN_DEF=$< OUT_IMAGE=$@ MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(@:.png=.png.log) 2>&1 || { tail -20 $(@:.png=.png.log); exit 1; }
+
+# timing after the tree at both corners, one report a mode
+TREE_TIMING = MODE=$(1) IN_DB=$(2) PARASITICS=$(4) TOP=$(TOP) MACROS="$(MACROS)" SDC=constraints/$(1).sdc $(PNR_RUN) flow/tree_timing.tcl > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }; \
+	mv $(3).log $(3); grep -E '^(timing:|worst slack|tns|insertion:)' $(3)
+$(CTS).%.timing: $(CTS).odb flow/tree_timing.tcl $(CONSTRAINTS)
+	$(call TREE_TIMING,$*,$<,$@,placement)
+$(GROUTE).%.timing: $(GROUTE).odb flow/tree_timing.tcl $(CONSTRAINTS)
+	$(call TREE_TIMING,$*,$<,$@,global_routing)
+$(ROUTE).%.timing: $(ROUTE).odb flow/tree_timing.tcl $(CONSTRAINTS)
+	$(call TREE_TIMING,$*,$<,$@,extraction)
+
+# project checks on the routed layout: clock insertion, skew and slew for
+# each mode at slow and fast, hold buffer share and utilization
+CHECK_STAGE ?= $(ROUTE)
+CHECK_SPEF ?=
+CHECK_CORNERS := slow fast
+.PHONY: check-clock check-area bist-sim xcheck
+check-clock: $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_STAGE).$(mode).$(corner).clock))
+$(CHECK_STAGE).%.clock: $(CHECK_STAGE).odb flow/check_clock.tcl $(CONSTRAINTS) $(CHECK_SPEF)
+	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) IN_DB=$< SPEF=$(CHECK_SPEF) $(PNR_RUN) flow/check_clock.tcl > $@.log 2>&1 || { grep -E '^(clock:|Error)' $@.log; exit 1; }
+	mv $@.log $@
+	grep -E '^clock: (pass|FAIL)' $@
+check-area: $(CHECK_STAGE).odb flow/check_area.tcl
+	IN_DB=$< $(PNR_RUN) flow/check_area.tcl
+
+# memory BIST on a netlist: clean, a stuck bit, and BIST_INVERT
+SIM_NETLIST ?= $(PLACED)
+bist-sim: $(SIM_NETLIST).def
+	BIST_SIM_RUN="$(BIST_SIM_RUN)" tests/bist/run_bist_sim.sh $(SIM_NETLIST).v $(OUT)/bist_sim
+
+# four-state run: no control output unknown after reset
+xcheck: $(SIM_NETLIST).def
+	XCHECK_SIM_RUN="$(XCHECK_SIM_RUN)" tests/xcheck/run_xcheck.sh $(SIM_NETLIST).v $(OUT)/xcheck
+
 # placed timing at the slow corner, one report a mode
 timing: $(foreach mode,$(MODES),$(PLACED).$(mode).timing)
 $(PLACED).%.timing: $(PLACED).odb flow/timing.tcl $(CONSTRAINTS)

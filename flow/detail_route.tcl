@@ -1,0 +1,51 @@
+# Detailed routing of the global route, with antenna and timing repair
+source flow/setup.tcl
+source flow/modes.tcl
+source flow/route_layers.tcl
+
+# The router's check of the repaired global route must pass.
+if {![check_routability]} {
+  error "route: the global route does not pass the routability check"
+}
+
+# Diodes where the global routes break the antenna ratios, with a margin for
+# the detours of detailed routing
+set antenna_margin 30
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement
+global_connect
+
+# The router stops after the time limit with its violations left, so that
+# a run always ends with a database.
+set time_limit $::env(ROUTE_TIME_LIMIT)
+detailed_route -output_drc $::env(OUT_DRC) -droute_time_limit $time_limit -verbose 1
+puts "route: [detailed_route_num_drvs] router violations after the first route"
+
+# Setup and hold on extracted wires. The repair routes its changes and
+# extracts again in rounds, and keeps only the rounds that gain. Its new
+# buffers for slew and setup are left out, because placing them stopped the
+# router on an index error in some runs. Slew and load were repaired on the
+# global routes, and sizing alone closed setup here.
+set hold_margin 0.1
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing
+puts "route: extracted, before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+repair_routed_timing -hold_margin $hold_margin -skip_design -repair_args {-skip_buffering}
+puts "route: extracted, after repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_design_area
+
+# markers that the repair rounds left
+set violations [finish_route]
+set antennas [check_antennas]
+set opens [check_wiring]
+puts "route: $violations router violations, $antennas antenna violations, $opens wiring faults"
+report_wire_length -summary -detailed_route
+
+write_db $::env(OUT_DB)
