@@ -59,3 +59,13 @@ only shows that no repair has run yet.
      - not routed
      - 0.87 (56.9% utilization)
      - place-2.rst
+   * - route-1
+     - after 5fc8035
+     - detailed routing
+     - +0.028
+     - 0
+     - +0.101
+     - 2 edges at SRAM pins
+     - 0 router violations
+     - 57.7% utilization
+     - route-1.rst
