@@ -60,3 +60,31 @@ tree reads 3.35 to 3.93 ns, because the extracted bond pad metal (1.62 pF)
 slows the board driver's edge by about 0.9 ns. Which of the two the insertion
 target means is still open, and the full sign-off has not been run on this
 layout. Not done yet: fill, seal ring, GDS, IR drop.
+
+Sign-off timing on the routed DEF
+---------------------------------
+
+``signoff run --only slack,electrical,clocks`` on ``10_route.def`` (sign-off's
+own extraction, 5 minutes) gave::
+
+  FAIL  slack        72 of 75 items passed
+        fail setup/func/slow_1p08V_125C: -0.23373 ns, u_core.u_map0.g_1024x64.u_macro/A_DOUT[37]
+             to u_core.u_map0_collar.mismatch[4]; 7 of 18959 endpoints miss, by 0.7493 ns in all
+  FAIL  electrical   13 of 37 items passed
+        fail slew/func/slow_1p08V_125C: 32 pins over; worst u_pad_irq/pad 7.224 ns (at most 1.2)
+        fail capacitance/func/slow_1p08V_125C: 36 pins over; worst u_pad_bist_done/pad 5000 fF
+  PASS  clocks       32 of 32 items passed
+  figures: setup_slack_ns=-0.23373 hold_slack_ns=0.075698 clock_latency_ns=2.575
+           clock_skew_ns=0.648 port_skew_ns=0.488
+
+Hold is met at every corner. The setup misses are the BIST collars' compare
+flops of the map SRAMs, in func, capture and bist alike: the collar compares
+the macro's data in the cycle after the read, and the placer spread the
+compare logic away from the macro. The electrical misses are the board side of
+the output pads, whose own Liberty limits lie below the 5 pF board load; they
+need [[timing.macro_pin]] entries with the pads' table range. Sign-off's clock
+skew of 0.648 ns is over the 0.6 ns target and differs from the project's
+check (0.547 ns), which counts from the pad cell and per clock edge; the two
+must be brought to one definition. The run needed the flow platform's LEFs in
+the sign-off configuration ([platform]), since the pad ring uses its I/O and
+bond pad views.

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/serles_btk/synth/synth.v"
-def = "build/serles_btk/layout/7_stitch.def"
+def = "build/serles_btk/layout/10_route.def"
 
 # pad cells' Liberty beside the kit's standard cells
 [[corner]]
@@ -66,3 +66,11 @@ input_ns = [0.0, 10.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# The layout is built on the flow platform's views, whose I/O LEF holds the
+# pad ring's cells, corners and bond pads beside the standard cells.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
