@@ -12,7 +12,7 @@ SYNTH_RUN = TOP=$(TOP) SYNTH_DIR=$(SYNTH_DIR) THREADS=$(THREADS) \
 
 # layout: laypnr runs OpenROAD Tcl
 PNR_TOOL := laypnr
-PNR_RUN = THREADS=$(THREADS) $(PNR_TOOL) -exit
+PNR_RUN = THREADS=$(THREADS) PNR_HOOKS=tools/pnr_hooks.tcl $(PNR_TOOL) -exit
 
 # pictures and DEF reading by the open OpenROAD
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init

@@ -1,0 +1,57 @@
+# Layout tool hooks: the steps that the layout scripts in flow/ call by a
+# name of their own, where this tool has a command that OpenROAD lacks.
+
+# trial rounds of repair, kept or taken back with their wiring
+proc trial_begin {} {
+  begin_trial
+}
+proc trial_end {keep} {
+  if {$keep} {
+    end_trial -keep
+  } else {
+    end_trial -undo
+  }
+}
+
+# worst paths as a table in the log
+proc report_worst_paths {count} {
+  report_failing_paths -format tsv -max_count $count
+}
+
+# a trial detailed route of a copy of the global route
+proc routable {report} {
+  if {$report eq ""} {
+    return [check_routability]
+  }
+  return [check_routability -report_file $report]
+}
+
+# extraction handed straight to the timer
+proc extract_for_timing {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing
+}
+
+# setup and hold repair on the detailed route, extracted again in rounds
+proc repair_routed {hold_margin setup_margin} {
+  repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
+    -skip_design -repair_args {-skip_buffering}
+}
+
+# router markers left after the last round, and open or dangling wires
+proc route_violations {} {
+  return [finish_route]
+}
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# first and last arrival, skew and slew of each clock's sinks
+proc clock_tree_figures {} {
+  return [cts::measure -by_clock]
+}
+
+# layer range of single nets
+proc restrict_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
