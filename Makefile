@@ -23,7 +23,7 @@ SYNTH_SDC := constraints/func.sdc
 LAYOUT_DIR := $(OUT)/layout
 EARLY_DIR := $(OUT)/early
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/setup.tcl tools/tools.mk
+FLOW_SETUP := flow/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
 
 .PHONY: synth floorplan place early check timing equiv scan random-start ci clean FORCE
 .DELETE_ON_ERROR:

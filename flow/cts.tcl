@@ -332,7 +332,7 @@ foreach name $trunk_cells {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-set_net_routing -layers Metal4-Metal5 [get_nets $trunk_nets]
+restrict_net_layers Metal4-Metal5 [get_nets $trunk_nets]
 set_dont_touch [get_cells $trunk_cells]
 detailed_placement
 check_placement

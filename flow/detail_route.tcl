@@ -4,7 +4,7 @@ source flow/modes.tcl
 source flow/route_layers.tcl
 
 # The router's check of the repaired global route must pass.
-if {![check_routability]} {
+if {![routable ""]} {
   error "route: the global route does not pass the routability check"
 }
 
@@ -26,14 +26,18 @@ puts "route: [detailed_route_num_drvs] router violations after the first route"
 # buffers for slew and setup are left out, because placing them stopped the
 # router on an index error in some runs. Slew and load were repaired on the
 # global routes, and sizing alone closed setup here.
+#
+# Sign-off extracts the slow corner at maximum RC, and on the first routed
+# layout it read setup 0.26 ns below this extraction, so the repair aims
+# for a margin beyond that.
 set hold_margin 0.1
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing
+set setup_margin 0.3
+extract_for_timing $platform/rcx_patterns.rules
 puts "route: extracted, before repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
-repair_routed_timing -hold_margin $hold_margin -skip_design -repair_args {-skip_buffering}
+repair_routed $hold_margin $setup_margin
 puts "route: extracted, after repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
@@ -42,9 +46,9 @@ report_tns -min -digits 3
 report_design_area
 
 # markers that the repair rounds left
-set violations [finish_route]
+set violations [route_violations]
 set antennas [check_antennas]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $violations router violations, $antennas antenna violations, $opens wiring faults"
 report_wire_length -summary -detailed_route
 

@@ -11,7 +11,7 @@ puts "groute: first route"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
-report_failing_paths -format tsv -max_count 20
+report_worst_paths 20
 
 # Long nets that leave the channels around the SRAMs come out far longer
 # than placement foresaw, so slew, setup and hold are repaired on the
@@ -23,7 +23,7 @@ set hold_margin 0.1
 set rounds 4
 set worst_setup [sta::worst_slack_cmd max]
 for {set round 1} {$round <= $rounds} {incr round} {
-  begin_trial
+  trial_begin
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
@@ -34,11 +34,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set setup [sta::worst_slack_cmd max]
   set hold [sta::worst_slack_cmd min]
   if {$setup < $worst_setup || $hold < 0} {
-    end_trial -undo
+    trial_end 0
     puts "groute: repair round $round taken back"
     break
   }
-  end_trial -keep
+  trial_end 1
   set worst_setup $setup
   puts "groute: repair round $round kept"
   report_worst_slack -max -digits 3
@@ -57,7 +57,7 @@ report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end -corner slow
-report_failing_paths -format tsv -max_count 20
+report_worst_paths 20
 report_design_area
 
 # The congestion report holds the first route. The repaired route is
@@ -71,7 +71,7 @@ foreach line [split [read $report] \n] {
 }
 close $report
 puts "groute: $congested congested gcell edges in the first route"
-set routable [check_routability -report_file $::env(OUT_ROUTABILITY)]
+set routable [routable $::env(OUT_ROUTABILITY)]
 puts "groute: routability check [expr {$routable ? "passes" : "fails"}]"
 
 # Antenna ratios that bridges on the detailed route can't cure

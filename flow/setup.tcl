@@ -4,6 +4,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macros $::env(MACROS)
 set_thread_count $::env(THREADS)
 
+# steps that the layout tool runs by commands of its own
+source $::env(PNR_HOOKS)
+
 # corners: slow for setup, fast for hold
 define_corners slow fast
 read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

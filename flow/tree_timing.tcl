@@ -9,8 +9,7 @@ switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
-    set_extraction_rules_file $platform/rcx_patterns.rules
-    extract_parasitics -for_timing
+    extract_for_timing $platform/rcx_patterns.rules
   }
   default { error "timing: no parasitics of kind $::env(PARASITICS)" }
 }
@@ -25,7 +24,7 @@ report_tns -min -digits 3
 # derates included, from the clock ports, by the gate or pad at the root of
 # its branch. Falling-edge registers count from the falling edge.
 report_clock_latency -clock clk -corner slow -digits 3
-foreach row [cts::measure -by_clock] {
+foreach row [clock_tree_figures] {
   lassign $row clock first last skew slew
   puts [format "tree: %-10s first %6.0f ps  last %6.0f ps  skew %5.0f ps  slew %4.0f ps" $clock $first $last $skew $slew]
 }
