@@ -1,6 +1,9 @@
 // BIST collar of one SRAM: range check, compare and sticky fail flag.
 // The read data are compared a byte at a time in the cycle after the read, so
 // the slow macro output meets only an XOR and a small OR before its flop.
+// The byte flags are taken in every cycle and qualified by the delayed read
+// strobe one stage later, so that the flags' cone holds no control net and
+// they are placed beside the macro's data pins.
 module bist_collar #(
   parameter int WORDS = 256,
   parameter int BITS = 64,
@@ -35,6 +38,7 @@ module bist_collar #(
 
   logic              in_range;
   logic              read_pending;
+  logic              compare_valid;
   logic [BITS-1:0]   difference;
   logic [GROUPS-1:0] group_mismatch;
   logic [GROUPS-1:0] mismatch;
@@ -66,16 +70,19 @@ module bist_collar #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      compare_valid <= 1'b0;
       mismatch <= '0;
       fail <= 1'b0;
     end else if (bist_clear) begin
       read_pending <= 1'b0;
+      compare_valid <= 1'b0;
       mismatch <= '0;
       fail <= 1'b0;
     end else begin
       read_pending <= sram_bist_men & bist_ren;
-      mismatch <= read_pending ? group_mismatch : '0;
-      fail <= fail | (|mismatch);
+      compare_valid <= read_pending;
+      mismatch <= group_mismatch;
+      fail <= fail | (compare_valid & (|mismatch));
     end
   end
 
