@@ -5,11 +5,8 @@ link_design $::env(TOP)
 read_sdc $::env(SDC)
 
 # The core is sized for 53% utilization by the cells and macros of the
-# routed layout. Scan flops, the clock tree and the repairs added 9% to the
-# synthesized cells and macros on the first routed layout, so the
-# synthesized area is scaled by that growth. Pads are counted in neither.
+# synthesized netlist. Pads are counted in neither.
 set utilization 0.53
-set growth 1.09
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,7 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the pad cells, the bond pads and the seal ring with its offset.
 set site_width 0.48
 set row_height 3.78
-set side [expr {sqrt(($cell_area + $macro_area) * $growth / $utilization)}]
+set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 set margin 337.0
