@@ -196,9 +196,11 @@ $(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/reference.v $(PLACED).def tools/equiv_job.tc
 early: $(PLACED).def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(EARLY_DIR)
 
-# shift and capture through every chain of the stitched netlist
-scan: $(PLACED).def
-	SCAN_SIM_RUN="$(SCAN_SIM_RUN)" tests/scan/run_scan_shift.sh $(PLACED).v $(PLACED).chains $(OUT)/scan_shift
+# shift and capture through every chain of the stitched netlist, or of a
+# later stage's (SCAN_NETLIST)
+SCAN_NETLIST ?= $(PLACED)
+scan: $(SCAN_NETLIST).def
+	SCAN_SIM_RUN="$(SCAN_SIM_RUN)" tests/scan/run_scan_shift.sh $(SCAN_NETLIST).v $(PLACED).chains $(OUT)/scan_shift/$(notdir $(SCAN_NETLIST))
 
 # the reset run of the testbench from random start states, and once in four
 # states
