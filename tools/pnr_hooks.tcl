@@ -26,16 +26,18 @@ proc routable {report} {
   return [check_routability -report_file $report]
 }
 
-# extraction handed straight to the timer
+# Extraction handed straight to the timer. Every net is priced exactly:
+# the quicker selective mode left slews and loads of quiet nets far below
+# what sign-off reads.
 proc extract_for_timing {rules} {
   set_extraction_rules_file $rules
-  extract_parasitics -for_timing
+  extract_parasitics -for_timing -exact
 }
 
-# setup and hold repair on the detailed route, extracted again in rounds
+# setup, hold and limit repair on the detailed route, extracted again in rounds
 proc repair_routed {hold_margin setup_margin} {
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-    -skip_design -repair_args {-skip_buffering}
+    -extract_args {-exact} -repair_args {-skip_buffering}
 }
 
 # router markers left after the last round, and open or dangling wires
