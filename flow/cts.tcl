@@ -145,7 +145,7 @@ puts "cts: divider [$divider getName], [llength $path_cells] cells to the pad an
 # repair never sees, so its slew is mended here.
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_free
 detailed_placement
 check_placement
 
@@ -193,7 +193,7 @@ estimate_parasitics -placement
 foreach pin $reset_drivers {
   rsz::fully_rebuffer [get_pins $pin]
 }
-repair_design
+repair_design_free
 detailed_placement
 check_placement
 

@@ -21,11 +21,10 @@ set time_limit $::env(ROUTE_TIME_LIMIT)
 detailed_route -output_drc $::env(OUT_DRC) -droute_time_limit $time_limit -verbose 1
 puts "route: [detailed_route_num_drvs] router violations after the first route"
 
-# Setup and hold on extracted wires. The repair routes its changes and
-# extracts again in rounds, and keeps only the rounds that gain. Its new
-# buffers for slew and setup are left out, because placing them stopped the
-# router on an index error in some runs. Slew and load were repaired on the
-# global routes, and sizing alone closed setup here.
+# Setup, hold, slew and load on extracted wires. The repair routes its
+# changes and extracts again in rounds, and keeps only the rounds that gain.
+# Its new buffers for setup are left out, because placing them stopped the
+# router on an index error in some runs.
 #
 # Sign-off extracts the slow corner at maximum RC, and on the first routed
 # layout it read setup 0.26 ns below this extraction, so the repair aims

@@ -12,6 +12,7 @@ foreach macro $macros {
 
 # The functional mode takes over the corners of the setup.
 set_mode func
+set ::all_modes_read 1
 read_sdc $constraint_dir/func.sdc
 set_propagated_clock [all_clocks]
 foreach mode {shift capture bist} {

@@ -96,7 +96,7 @@ puts "place: $moved BIST compare cells moved beside their macros"
 
 # slew, capacitance and fanout, then legal rows
 estimate_parasitics -placement
-repair_design
+repair_design_free
 
 # setup repair on estimated wires, so that placed timing is judged after the
 # sizing that any later stage would do anyway

@@ -25,7 +25,7 @@ set worst_setup [sta::worst_slack_cmd max]
 for {set round 1} {$round <= $rounds} {incr round} {
   trial_begin
   global_route -start_incremental
-  repair_design
+  repair_design_free -slew_margin 20 -cap_margin 20
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement

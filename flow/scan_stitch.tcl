@@ -341,7 +341,7 @@ puts "stitch: $latches lockup latches, chains listed in $scan_chains"
 global_connect
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-repair_design
+repair_design_free
 detailed_placement
 check_placement
 global_connect

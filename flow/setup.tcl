@@ -40,6 +40,40 @@ if {![info exists ::env(IN_DB)]} {
 # wire values of the kit's flow
 source $platform/setRC.tcl
 
+# Design repair with the test inputs free
+#
+# Case analysis holds test_mode and scan_en in every mode, and the timer
+# then gives their nets no slew, so the scan enable tree would keep the
+# buffers that placement gave it. Sign-off reads slews on these nets as on
+# any other (4.26 ns against 2.51 on the first layouts). The repair frees
+# both inputs for its own run and holds them again as each mode's SDC does.
+set test_inputs {test_mode scan_en}
+set held_test_inputs {func {0 0} shift {1 1} capture {1 0} bist {0 0}}
+proc repair_design_free {args} {
+  set modes [expr {[info exists ::all_modes_read] ? [dict keys $::held_test_inputs] : {func}}]
+  foreach mode $modes {
+    if {[info exists ::all_modes_read]} {
+      set_mode $mode
+    }
+    unset_case_analysis [get_ports $::test_inputs]
+  }
+  if {[info exists ::all_modes_read]} {
+    set_mode func
+  }
+  repair_design {*}$args
+  foreach mode $modes {
+    if {[info exists ::all_modes_read]} {
+      set_mode $mode
+    }
+    foreach port $::test_inputs value [dict get $::held_test_inputs $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  if {[info exists ::all_modes_read]} {
+    set_mode func
+  }
+}
+
 # Signals stay on Metal1 to Metal5. Metal1 holds the cells' pins and rails,
 # so routes start on Metal2.
 set signal_layers Metal2-Metal5
