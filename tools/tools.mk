@@ -50,3 +50,6 @@ RANDOM_START = --two-state=random:$(1) --two-state-module $(TOP)
 # netlist simulations: memory BIST with a planted fault, and four states after reset
 BIST_SIM_RUN = $(SIM_TOOL) sim --top bist_tb -nospecify --threads $(THREADS) -f
 XCHECK_SIM_RUN = $(SIM_TOOL) sim --top xcheck_tb -nospecify --threads $(THREADS) -f
+
+# continuous scan shift of random data on the routed netlist, for shift power
+SHIFT_POWER_SIM_RUN = $(SIM_TOOL) sim --top shift_power_tb -nospecify --threads $(THREADS) -f
