@@ -132,10 +132,23 @@ $(ROUTE).odb: $(ROUTE).sha256
 	  ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(LAYOUT_RUN) flow/detail_route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	grep '^route:' $(@:.odb=.log)
 
+# Sign-off ECO: limits, setup and hold repaired on the routed layout with the
+# margins that sign-off's extraction corners need, and clock sinks behind a
+# detoured leaf net given a buffer of their own
+ECO := $(LAYOUT_DIR)/11_eco
+.PHONY: eco
+eco: $(ECO).def $(ECO).png $(foreach mode,$(MODES),$(ECO).$(mode).timing)
+$(ECO).sha256: $(ROUTE).odb flow/eco.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+	$(hash_inputs)
+$(ECO).odb: $(ECO).sha256
+	IN_DB=$(ROUTE).odb OUT_DB=$@ OUT_DRC=$(@:.odb=.drc.rpt) \
+	  ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) $(LAYOUT_RUN) flow/eco.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
+	grep '^eco:' $(@:.odb=.log)
+
 # DEF, netlist and picture of each stage after placement
-$(CTS).def $(GROUTE).def $(ROUTE).def: %.def: %.odb flow/write_def.tcl
+$(CTS).def $(GROUTE).def $(ROUTE).def $(ECO).def: %.def: %.odb flow/write_def.tcl
 	IN_DB=$< OUT_DEF=$@ OUT_NETLIST=$(@:.def=.v) $(LAYOUT_RUN) flow/write_def.tcl > $(@:.def=.def.log) 2>&1 || { tail -20 $(@:.def=.def.log); exit 1; }
-$(CTS).png $(GROUTE).png $(ROUTE).png: %.png: %.def flow/picture.tcl
+$(CTS).png $(GROUTE).png $(ROUTE).png $(ECO).png: %.png: %.def flow/picture.tcl
 	IN_DEF=$< OUT_IMAGE=$@ MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(@:.png=.png.log) 2>&1 || { tail -20 $(@:.png=.png.log); exit 1; }
 
 # timing after the tree at both corners, one report a mode
@@ -146,6 +159,8 @@ $(CTS).%.timing: $(CTS).odb flow/tree_timing.tcl $(CONSTRAINTS)
 $(GROUTE).%.timing: $(GROUTE).odb flow/tree_timing.tcl $(CONSTRAINTS)
 	$(call TREE_TIMING,$*,$<,$@,global_routing)
 $(ROUTE).%.timing: $(ROUTE).odb flow/tree_timing.tcl $(CONSTRAINTS)
+	$(call TREE_TIMING,$*,$<,$@,extraction)
+$(ECO).%.timing: $(ECO).odb flow/tree_timing.tcl $(CONSTRAINTS)
 	$(call TREE_TIMING,$*,$<,$@,extraction)
 
 # project checks on the routed layout: clock insertion, skew and slew for

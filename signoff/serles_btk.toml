@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/serles_btk/synth/synth.v"
-def = "build/serles_btk/layout/10_route.def"
+def = "build/serles_btk/layout/11_eco.def"
 
 # pad cells' Liberty beside the kit's standard cells
 [[corner]]
@@ -72,6 +72,16 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
 reason = "board side of the pad cells, driven or loaded as the specification's board"
+
+# Power and IR drop are judged on the dense windows of the workload run,
+# after the maps have been loaded over SPI (windows 2 to 4 of
+# +test=workload). Each rail is fed at its pins on the five core supply bond
+# pads, which the check takes by itself, so no sources are listed.
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = 11070000
+to_ns = 11776000
 
 # The layout is built on the flow platform's views, whose I/O LEF holds the
 # pad ring's cells, corners and bond pads beside the standard cells.
