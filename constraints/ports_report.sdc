@@ -8,6 +8,8 @@ set_output_delay -clock rpt_clk -min 0.0 $report_outputs
 # and then held for two core cycles. The receiver takes it at the next rising
 # edge of rpt_clk, 15 ns after the launch, and the next word leaves 5 ns after
 # that edge. Without these lines the timer would take the falling edge 5 ns
-# before that rpt_clk edge as the launch.
+# before that rpt_clk edge as the launch. The testbench's report monitor
+# fails a run if the port changes at any other time than a quarter rpt_clk
+# period after rpt_clk rises.
 set_multicycle_path -setup -start 2 -fall_from [get_clocks clk] -to [get_clocks rpt_clk]
 set_multicycle_path -hold -start 1 -fall_from [get_clocks clk] -to [get_clocks rpt_clk]

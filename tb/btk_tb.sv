@@ -172,6 +172,8 @@ module btk_tb;
     #(200.0);
     if (u_monitor.received != compared)
       fail($sformatf("%0d reports arrived that were not compared", u_monitor.received - compared));
+    if (compared > 0 && u_monitor.changes_checked == 0)
+      fail("reports arrived, but no change of the report port was timed against rpt_clk");
     if (all_errors() == 0) begin
       $display("run %s: %0d windows, %0d reports, no errors", test_name, windows_sent, compared);
       $display("BENCH PASS");

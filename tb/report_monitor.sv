@@ -24,6 +24,37 @@ module report_monitor (
     current.delete();
   endtask
 
+  // The report constraints time each word from the falling core clock edge a
+  // quarter of an rpt_clk period after rpt_clk rises to the next rising edge
+  // of rpt_clk (a multicycle path). The port must therefore change only at
+  // that quarter period, so that it is held for a whole rpt_clk period.
+  realtime last_rise = 0;
+  realtime rpt_period = 0;
+  int changes_checked = 0;
+  logic [16:0] last_port = '0;
+
+  always @(posedge rpt_clk) begin
+    if (last_rise > 0)
+      rpt_period = $realtime - last_rise;
+    last_rise = $realtime;
+  end
+
+  // The simulator may run this block without a change, so the old value is
+  // compared first.
+  always @(rpt_valid or rpt_data) begin
+    realtime offset;
+    if (enable && rpt_period > 0 && {rpt_valid, rpt_data} !== last_port) begin
+      offset = $realtime - last_rise;
+      if (offset < 0.2 * rpt_period || offset > 0.3 * rpt_period) begin
+        $display("ERROR %t report: port changed %0.3f ns after rpt_clk rose, not a quarter period (%0.3f ns) after",
+                 $realtime, offset, rpt_period / 4);
+        errors++;
+      end
+      changes_checked++;
+    end
+    last_port = {rpt_valid, rpt_data};
+  end
+
   always @(posedge rpt_clk) begin
     if (enable) begin
       if (rpt_valid === 1'b1) begin
