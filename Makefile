@@ -177,6 +177,11 @@ $(CHECK_STAGE).%.clock: $(CHECK_STAGE).odb flow/check_clock.tcl $(CONSTRAINTS) $
 check-area: $(CHECK_STAGE).odb flow/check_area.tcl
 	IN_DB=$< $(PNR_RUN) flow/check_area.tcl
 
+# signal wires on Metal1 to Metal5, and port pins above them only on bond pads
+.PHONY: check-layers
+check-layers: $(CHECK_STAGE).def flow/check_layers.py
+	python3 flow/check_layers.py $<
+
 # memory BIST on a netlist: clean, a stuck bit, and BIST_INVERT
 SIM_NETLIST ?= $(PLACED)
 bist-sim: $(SIM_NETLIST).def
@@ -231,6 +236,36 @@ random-start:
 	  tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; echo "random-start: $$seed failed"; exit 1; }; \
 	  echo "random-start: resets from $$seed passed"; \
 	done
+
+# fill, the GDS with seal ring and metal fill, and the pad list
+include flow/gds.mk
+FINAL := $(FILL)
+
+# the picture of the final layout in the README, committed
+layout-picture: doc/img/layout.png
+doc/img/layout.png: $(FINAL).def flow/picture.tcl
+	IN_DEF=$< OUT_IMAGE=$@ RESOLUTION=3.5 MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(OUT)/layout_picture.log 2>&1 || { tail -20 $(OUT)/layout_picture.log; exit 1; }
+
+# static IR drop in shift against the workload's
+include flow/ir.mk
+
+# The whole sign-off of the final layout in every mode, then the project's
+# own checks on it. Each step runs even if one before it failed, and the
+# target fails if any did.
+SIGNOFF_DIR := $(OUT)/signoff
+SIGNOFF_ARGS ?=
+.PHONY: signoff layout-picture
+signoff: $(GDS) $(FINAL).def
+	@failed=""; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
+	$(MAKE) check-clock check-area check-layers CHECK_STAGE=$(FINAL) || failed="$$failed clock/area/layers"; \
+	$(MAKE) scan SCAN_NETLIST=$(FINAL) || failed="$$failed scan"; \
+	$(MAKE) bist-sim SIM_NETLIST=$(FINAL) || failed="$$failed bist"; \
+	$(MAKE) xcheck SIM_NETLIST=$(FINAL) || failed="$$failed xcheck"; \
+	$(MAKE) ir-shift || failed="$$failed ir"; \
+	$(MAKE) pads || failed="$$failed pads"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: sign-off run and project checks done"
 
 # what continuous integration runs on every landing
 ci:

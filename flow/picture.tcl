@@ -14,6 +14,7 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(IN_DEF)
 # cells and macros over the supply mesh
-save_image -resolution 1.5 \
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1.5}]
+save_image -resolution $resolution \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(OUT_IMAGE)

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/serles_btk/synth/synth.v"
-def = "build/serles_btk/layout/11_eco.def"
+def = "build/serles_btk/layout/12_fill.def"
+gds = "build/serles_btk/final/serles_btk.gds"
 
 # pad cells' Liberty beside the kit's standard cells
 [[corner]]
