@@ -22,6 +22,11 @@ specification.
 Because the chip is one flat level, there is no flat timing step across a
 hierarchy and no sharing of the IR-drop limit between levels.
 
+The RTL is frozen at commit 2f8b8c7, the last change that a report called for
+(the BIST collars' byte flags, after sign-off setup on the first routed
+layout). From then on an RTL change needs a reason from a report, a review or
+a failing test, and the commit that makes it names that reason.
+
 
 Data flow
 =========
@@ -285,8 +290,11 @@ bist_seq and collars
 
 One sequencer on ``clk_g3`` runs March C- on all 11 macros at once. A collar
 beside each macro drives its BIST port, compares the read data one cycle after
-each read with the expected value and keeps a sticky fail flag. The sequence and
-its use are in the interface specification (Memory BIST).
+each read with the expected value and keeps a sticky fail flag. The byte flags
+of the compare are taken in every cycle and count only when a delayed read
+strobe marks them, so they hold no control net and are placed beside the
+macro's data pins. The sequence and its use are in the interface
+specification (Memory BIST).
 
 test_ctrl
 ---------

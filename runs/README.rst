@@ -69,3 +69,23 @@ only shows that no repair has run yet.
      - 0 router violations
      - 57.7% utilization
      - route-1.rst
+   * - route-2
+     - 6f0d657
+     - detailed routing, sign-off ECO (11_eco)
+     - +0.023 (sign-off)
+     - 0
+     - +0.005 (sign-off, shift)
+     - 2 edges at SRAM pins
+     - 0 router violations
+     - 1.17 (59.0% utilization)
+     - route-2.rst
+   * - ir-1
+     - route-1 layout
+     - static IR drop, workload and shift
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ir-1.rst
