@@ -258,7 +258,9 @@ SIGNOFF_ARGS ?=
 signoff: $(GDS) $(FINAL).def
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
-	$(MAKE) check-clock check-area check-layers CHECK_STAGE=$(FINAL) || failed="$$failed clock/area/layers"; \
+	$(MAKE) check-clock CHECK_STAGE=$(FINAL) || failed="$$failed clock"; \
+	$(MAKE) check-area CHECK_STAGE=$(FINAL) || failed="$$failed area"; \
+	$(MAKE) check-layers CHECK_STAGE=$(FINAL) || failed="$$failed layers"; \
 	$(MAKE) scan SCAN_NETLIST=$(FINAL) || failed="$$failed scan"; \
 	$(MAKE) bist-sim SIM_NETLIST=$(FINAL) || failed="$$failed bist"; \
 	$(MAKE) xcheck SIM_NETLIST=$(FINAL) || failed="$$failed xcheck"; \
