@@ -241,9 +241,9 @@ random-start:
 include flow/gds.mk
 FINAL := $(FILL)
 
-# the picture of the final layout in the README, committed
+# the picture of the routed layout before fill in the README, committed
 layout-picture: doc/img/layout.png
-doc/img/layout.png: $(FINAL).def flow/picture.tcl
+doc/img/layout.png: $(ECO).def flow/picture.tcl
 	IN_DEF=$< OUT_IMAGE=$@ RESOLUTION=3.5 MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(OUT)/layout_picture.log 2>&1 || { tail -20 $(OUT)/layout_picture.log; exit 1; }
 
 # static IR drop in shift against the workload's

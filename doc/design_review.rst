@@ -28,7 +28,7 @@ row changes as its test or run lands.
      - The counter counts only while ``scan_en`` is high and is held at 0
        otherwise.
      - scan shift simulation with one, two and three capture edges
-     - passes on the stitched netlist
+     - passes on the stitched and the final netlist
    * - R2
      - The pixel and SPI domains were muxed onto ``clk`` above the group gates,
        so in shift their flops pulsed four times per shift cycle and lost bits.
@@ -38,7 +38,8 @@ row changes as its test or run lands.
        to the group.
      - scan shift simulation through every chain, clock skew measurement in
        capture
-     - shift passes; skew not yet measured (no clock tree)
+     - shift passes; capture skew 0.28 ns over the rising-edge sinks, pixel
+       and SPI domains included (``make check-clock``, final layout)
    * - R3
      - After ``rst_n`` rises with ``spi_sck`` idle, a synchronizer on
        ``spi_sck`` takes the first two edges of the next frame, and the header
@@ -91,7 +92,7 @@ row changes as its test or run lands.
      - Data are launched on the falling edge of ``clk``, 5 ns after ``rpt_clk``
        rises, from flops at 18 contiguous pads.
      - sign-off timing of the report outputs at slow and fast
-     - not yet run (no routed layout)
+     - passes (signoff-1)
    * - R8
      - Launched on the falling edge, ``spi_miso`` needs about 6.2 ns against 6
        ns at a 10 pF load.
@@ -99,14 +100,15 @@ row changes as its test or run lands.
      - Launch on the rising edge after the master's sample, which gives 26 ns.
        The least clock-to-pin delay is stated for the master's hold.
      - sign-off timing of ``spi_miso``, ``+test=spi`` (mode 0 master sampling)
-     - bench passes; timing not yet run
+     - passes (bench, and sign-off timing in signoff-1)
    * - R9
      - A 2,800 um die leaves 300 um a side for 337 um of ring, pads and seal,
        so the core is 56% full.
      - serious
      - The die is the core plus 2 x 337 um, about 2,900 um.
      - utilization script on the placed chip
-     - 57% placed, sized at 53%
+     - open: 59% after the ECO, sized at 53% of the synthesized area; a core
+       sized for 53% of the routed area did not route (route-2)
    * - R10
      - A saturated 17 x 17 spot at the east edge gives mxx of about 1.15e12,
        over 2^40, and a whole-window label needs 258 bits.
@@ -141,7 +143,7 @@ row changes as its test or run lands.
      - minor
      - The figure is corrected to 5 ns. No design change.
      - scan shift simulation (crossings)
-     - passes on the stitched netlist
+     - passes on the stitched and the final netlist
    * - S1
      - A tile of mean 100 and deviation 4 at k = 4 sees its level rise to 130.
        Each pixel enters as 100, the deviation decays, and the tile stays

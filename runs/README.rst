@@ -89,3 +89,13 @@ only shows that no repair has run yet.
      - n/a
      - n/a
      - ir-1.rst
+   * - signoff-1
+     - 0408b21
+     - whole sign-off on the filled GDS, every mode
+     - +0.023 (sign-off)
+     - 0
+     - +0.005 (sign-off)
+     - 2 edges at SRAM pins
+     - DRC and LVS pass
+     - 1.17 (59.0% utilization)
+     - signoff-1.rst
