@@ -1108,7 +1108,12 @@ take about 0.9 mm2 after the clock tree and repair (estimate)::
 The 337 um on each side are the core ring (17 um), the pad cells (180 um), the
 bond pads (70 um) and the seal ring with its offset (70 um). An edge of 2,900 um
 between two 180 um corner cells holds (2,900 - 360) / 80 = 31 pad slots of 80
-um. The core is set at RTL freeze from the measured cell area.
+um. The core is sized for 53% of the synthesized cells and macros, which gives
+2,176 um a side and a die of 2,860 um. Scan, the clock trees, repair and the
+hold buffers of the sign-off ECO bring the cells to 1.17 mm2 and utilization
+to 59% on the final layout. A core sized for 53% of that area did not route
+(the global route overflowed along the channels between the map column and
+the moment SRAMs), so the 59% stands as an open item.
 
 Clock insertion
 ---------------
