@@ -3,7 +3,10 @@ source flow/setup.tcl
 source flow/modes.tcl
 source flow/route_layers.tcl
 
-# An overflowing route is kept, so that its congestion can be read.
+# An overflowing route is kept, so that its congestion can be read. The
+# router writes the report only when some edge overflows, so an old one is
+# removed first.
+file delete -force $::env(OUT_CONGESTION)
 global_route -allow_congestion -congestion_iterations 100 \
   -congestion_report_file $::env(OUT_CONGESTION)
 estimate_parasitics -global_routing
@@ -60,16 +63,19 @@ report_checks -path_delay max -group_path_count 5 -format end -corner slow
 report_worst_paths 20
 report_design_area
 
-# The congestion report holds the first route. The repaired route is
-# judged by the router's own check, which routes a copy of the design.
+# The congestion report holds the first route, and there is none when no
+# edge overflowed. The repaired route is judged by the router's own check,
+# which routes a copy of the design.
 set congested 0
-set report [open $::env(OUT_CONGESTION)]
-foreach line [split [read $report] \n] {
-  if {[string match "violation type:*" $line]} {
-    incr congested
+if {[file exists $::env(OUT_CONGESTION)]} {
+  set report [open $::env(OUT_CONGESTION)]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr congested
+    }
   }
+  close $report
 }
-close $report
 puts "groute: $congested congested gcell edges in the first route"
 set routable [routable $::env(OUT_ROUTABILITY)]
 puts "groute: routability check [expr {$routable ? "passes" : "fails"}]"
