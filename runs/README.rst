@@ -75,7 +75,7 @@ only shows that no repair has run yet.
      - +0.023 (sign-off)
      - 0
      - +0.005 (sign-off, shift)
-     - 2 edges at SRAM pins
+     - none in the first route
      - 0 router violations
      - 1.17 (59.0% utilization)
      - route-2.rst
@@ -95,7 +95,7 @@ only shows that no repair has run yet.
      - +0.023 (sign-off)
      - 0
      - +0.005 (sign-off)
-     - 2 edges at SRAM pins
+     - none in the first route
      - DRC and LVS pass
      - 1.17 (59.0% utilization)
      - signoff-1.rst

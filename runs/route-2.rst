@@ -97,6 +97,11 @@ minimum RC, and the flow extracts at nominal. The ECO stage (``make eco``,
      - pass
      - pass
 
+The first global route of this layout overflows on no gcell edge. Until the
+route stage was mended, the flow's log line for it read an old congestion
+report of an earlier layout (2 edges), because the router writes no report
+when nothing overflows; a build from a clean checkout showed it.
+
 On 11_eco the flow's own extraction reads setup +0.355 ns and hold +0.191 ns,
 with 0 router, antenna and wiring violations. The hold margin cost 7,157 hold
 buffers, and hold buffers are now 6.04% of the standard cell area (limit 8%).
