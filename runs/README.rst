@@ -99,3 +99,13 @@ only shows that no repair has run yet.
      - DRC and LVS pass
      - 1.17 (59.0% utilization)
      - signoff-1.rst
+   * - signoff-2
+     - b5d8b26
+     - make signoff from a clean checkout
+     - +0.023 (sign-off)
+     - 0
+     - +0.005 (sign-off)
+     - none in the first route
+     - DRC and LVS pass
+     - 1.17 (59.0% utilization)
+     - signoff-2.rst
