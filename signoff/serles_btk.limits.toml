@@ -3,7 +3,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 32,000 cells; this is a ceiling of twice that
+# The plan's estimate was about 32,000 cells; the first synthesis gave about
+# 56,000 at four tracks. The ceiling stays at twice the first estimate.
 cells = 64000
 
 # slow for setup, fast for hold, typical for power and clock slew
@@ -166,9 +167,18 @@ min = 1000
 figure = "bench_report_latency_cycles"
 max = 200
 
+# Signal routing is held to Metal1 to Metal5 by the project's own layer
+# check. The command's top_layer counts port pins, and every port of this
+# chip stands on its bond pad's TopMetal2, so that item is left out here.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
+
+# Outline at 53% core utilization: about 2.8 mm2 of cells and macros after
+# routing need a core of about 2,300 um a side, and the pad ring adds about
+# 340 um on each side, so the square die is at most 3.0 mm a side.
+[[goal]]
+figure = "die_area_um2"
+max = 9000000
 
 # filled chip
 [decks]
