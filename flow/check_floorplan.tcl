@@ -104,6 +104,85 @@ foreach macro $macros {
     "$name pins face [expr {$facing_up ? "up" : "down"}] onto [format %.0f [um $room]] um of logic"
 }
 
+# Channels between facing macros: the nets that leave a channel run out of
+# its open ends on the horizontal layers, so its height must hold them at
+# the capacity that the router leaves there. An end is open where rows
+# stretch at least 100 um beyond it.
+source flow/route_layers.tcl
+set horizontal_pitch 0.42
+set tracks_per_um 0.0
+foreach layer {Metal3 Metal5} {
+  set tracks_per_um [expr {$tracks_per_um + (1.0 - [dict get $layer_adjustments $layer]) / $horizontal_pitch}]
+}
+set open_reach 100.0
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+proc end_open {x0 x1 y0 y1} {
+  set reach [expr {round($::open_reach * 1000)}]
+  if {$x1 > $x0} {
+    if {$x0 + $reach > [$::core xMax]} { return 0 }
+    set span [list $x0 $y0 [expr {$x0 + $reach}] $y1]
+  } else {
+    if {$x0 - $reach < [$::core xMin]} { return 0 }
+    set span [list [expr {$x0 - $reach}] $y0 $x0 $y1]
+  }
+  lassign $span sx0 sy0 sx1 sy1
+  foreach other $::macros {
+    set box [$other getBBox]
+    if {[$box xMax] > $sx0 && [$box xMin] < $sx1 && [$box yMax] > $sy0 && [$box yMin] < $sy1} {
+      return 0
+    }
+  }
+  return 1
+}
+set channels 0
+foreach lower $macros {
+  foreach upper $macros {
+    set lower_box [$lower getBBox]
+    set upper_box [$upper getBBox]
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} continue
+    if {[$lower_box xMin] != [$upper_box xMin] || [$upper_box yMin] <= [$lower_box yMax]} continue
+    set between 0
+    foreach other $macros {
+      set box [$other getBBox]
+      if {$other ne $lower && $other ne $upper && [$box xMax] > [$lower_box xMin] && [$box xMin] < [$lower_box xMax] \
+          && [$box yMin] >= [$lower_box yMax] && [$box yMax] <= [$upper_box yMin]} {
+        set between 1
+      }
+    }
+    if {$between} continue
+    incr channels
+    set channel [list [$lower_box xMin] [$lower_box yMin] [$lower_box xMax] [$upper_box yMax]]
+    set leaving 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "SIGNAL"} continue
+      set in 0
+      set out [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {[inside [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $channel]} {
+          incr in
+        } else {
+          incr out
+        }
+      }
+      if {$in > 0 && $out > 0} {
+        incr leaving
+      }
+    }
+    set y0 [$lower_box yMax]
+    set y1 [$upper_box yMin]
+    set ends [expr {[end_open [$lower_box xMin] [expr {[$lower_box xMin] - 1}] $y0 $y1] + [end_open [$lower_box xMax] [expr {[$lower_box xMax] + 1}] $y0 $y1]}]
+    set height [um [expr {$y1 - $y0}]]
+    set needed [expr {$ends > 0 ? $leaving / ($ends * $tracks_per_um) : Inf}]
+    verdict [expr {$height >= $needed}] [format "channel of %s and %s: %.0f um for %d leaving nets through %d open ends (%.0f um needed)" \
+      [$lower getName] [$upper getName] $height $leaving $ends $needed]
+  }
+}
+verdict [expr {$channels > 0}] "$channels macro channels found"
+
 # Pads: each on its planned edge, in the planned order.
 set die [$block getDieArea]
 proc pad_edge {inst} {
@@ -248,10 +327,14 @@ proc clock_group {net} {
     if {[regexp {u_test_ctrl\.u_spi_gate\.} $name]} {
       return 3
     }
-    if {![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_slgcp_} $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
       return ""
     }
-    set net [[$driver findITerm A] getNet]
   }
 }
 

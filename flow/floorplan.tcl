@@ -5,8 +5,11 @@ link_design $::env(TOP)
 read_sdc $::env(SDC)
 
 # The core is sized for 53% utilization by the cells and macros of the
-# synthesized netlist. Pads are counted in neither.
+# routed layout. Scan flops, the clock tree, design repair and hold buffers
+# grow the synthesized cell area by a third (1.33 times from synthesis to the
+# sign-off ECO in the run signoff-2). Pads are counted in neither.
 set utilization 0.53
+set cell_growth 1.33
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -22,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the pad cells, the bond pads and the seal ring with its offset.
 set site_width 0.48
 set row_height 3.78
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
+set side [expr {sqrt(($cell_area * $cell_growth + $macro_area) / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
 set margin 337.0

@@ -1,8 +1,9 @@
 # Routing layers and the capacity kept back on each for detailed routing
 
-# The SRAM pin rows in the channels fill up first, and any share held back
-# there overflows, so no capacity is held back.
-set layer_adjustments {Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0}
+# Metal2 and Metal3 carry the cells' pin access and the SRAM pin rows, so
+# the detailed router gets 30% of their capacity held back, and 15% of the
+# two upper layers.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
