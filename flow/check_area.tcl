@@ -2,12 +2,11 @@
 set hold_limit 0.08
 set failures 0
 
-# The core is sized for 53% from the synthesized netlist, and the scan flops,
-# the clock tree and the repairs come in after that. Three points are about
-# 140,000 um2, a sixth of the synthesized cell area, which holds those cells.
-# A larger drift either way means that the core must be sized again.
+# The core is sized for 53% of the routed cell area, from the growth that
+# scan, the clock tree and the repairs gave from synthesis to the ECO, and
+# the result must land within one point of it.
 set utilization_target 0.53
-set utilization_tolerance 0.03
+set utilization_tolerance 0.01
 
 proc verdict {ok what} {
   if {$ok} {
