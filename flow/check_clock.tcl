@@ -52,7 +52,12 @@ if {$block eq "NULL"} {
 }
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 define_corners $corner
-read_liberty [readable $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
+# the kit flow's Liberty where it has a view, as sign-off reads
+proc liberty_of {kit_path} {
+  set flow_view $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/[file tail $kit_path]
+  return [readable [expr {[file exists $flow_view] ? $flow_view : $kit_path}]]
+}
+read_liberty [liberty_of $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib]
 read_liberty [readable $kit/sg13g2_io/lib/sg13g2_io_$pad_corner.lib]
 set sram_masters {}
 foreach inst [$block getInsts] {
@@ -61,7 +66,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach master [lsort -unique $sram_masters] {
-  read_liberty [readable $kit/sg13g2_sram/lib/${master}_$sram_corner.lib]
+  read_liberty [liberty_of $kit/sg13g2_sram/lib/${master}_$sram_corner.lib]
 }
 source [readable $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
 

@@ -21,7 +21,7 @@ foreach input [list $::env(IN_DB) $::env(SDC) $::env(ACTIVITY)] {
 }
 
 # typical corner, at which the drop is judged
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro $::env(MACROS) {
   read_liberty $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib

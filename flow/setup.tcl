@@ -7,15 +7,34 @@ set_thread_count $::env(THREADS)
 # steps that the layout tool runs by commands of its own
 source $::env(PNR_HOOKS)
 
-# corners: slow for setup, fast for hold
-define_corners slow fast
-read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner slow $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty -corner fast $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+# Corners: slow for setup, fast for hold. Sign-off times the standard
+# cells and the SRAMs with the kit flow's Liberty where that has a view, and
+# the kit's otherwise; the two revisions of the cells' Liberty differed by
+# 0.11 ns on one SRAM input path, so the flow reads the same files.
+proc liberty_of {name} {
+  set flow_view $::platform/lib/$name.lib
+  if {[file exists $flow_view]} {
+    return $flow_view
+  }
+  foreach folder {sg13g2_stdcell sg13g2_io sg13g2_sram} {
+    if {[file exists $::kit/$folder/lib/$name.lib]} {
+      return $::kit/$folder/lib/$name.lib
+    }
+  }
+  error "setup: no Liberty $name"
+}
+set slow_libs [list [liberty_of sg13g2_stdcell_slow_1p08V_125C] $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+set fast_libs [list [liberty_of sg13g2_stdcell_fast_1p32V_m40C] $kit/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
 foreach macro $macros {
-  read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  lappend slow_libs [liberty_of ${macro}_slow_1p08V_125C]
+  lappend fast_libs [liberty_of ${macro}_fast_1p32V_m55C]
+}
+define_corners slow fast
+foreach library $slow_libs {
+  read_liberty -corner slow $library
+}
+foreach library $fast_libs {
+  read_liberty -corner fast $library
 }
 
 # Physical views, for a stage that starts from the netlist. Sign-off reads
