@@ -249,13 +249,19 @@ doc/img/layout.png: $(ECO).def flow/picture.tcl
 # static IR drop in shift against the workload's
 include flow/ir.mk
 
+# current at each core supply pad, from the sign-off IR run
+include flow/supply.mk
+
+# hand-off views of the final layout
+include flow/views.mk
+
 # The whole sign-off of the final layout in every mode, then the project's
 # own checks on it. Each step runs even if one before it failed, and the
 # target fails if any did.
 SIGNOFF_DIR := $(OUT)/signoff
 SIGNOFF_ARGS ?=
 .PHONY: signoff layout-picture
-signoff: $(GDS) $(FINAL).def
+signoff: $(GDS) $(FINAL).def views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) check-clock CHECK_STAGE=$(FINAL) || failed="$$failed clock"; \
@@ -265,7 +271,9 @@ signoff: $(GDS) $(FINAL).def
 	$(MAKE) bist-sim SIM_NETLIST=$(FINAL) || failed="$$failed bist"; \
 	$(MAKE) xcheck SIM_NETLIST=$(FINAL) || failed="$$failed xcheck"; \
 	$(MAKE) ir-shift || failed="$$failed ir"; \
+	$(MAKE) pad-currents || failed="$$failed supply"; \
 	$(MAKE) pads || failed="$$failed pads"; \
+	$(MAKE) views-check || failed="$$failed views"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: sign-off run and project checks done"
 

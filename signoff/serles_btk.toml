@@ -51,6 +51,15 @@ sdc = ["constraints/capture.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+# hand-off views, built by make views from the final layout
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/serles_btk/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/serles_btk/views/*.lef"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
