@@ -109,3 +109,33 @@ only shows that no repair has run yet.
      - DRC and LVS pass
      - 1.17 (59.0% utilization)
      - signoff-2.rst
+   * - floorplan-old
+     - 4538f96 with the old macro places
+     - global route, 2,298 um core, signoff-2 netlist
+     - -1.330 (flow)
+     - not read
+     - not read
+     - 273 congested edges
+     - not routed
+     - not read
+     - floorplan-1.rst
+   * - floorplan-1
+     - 4538f96
+     - sign-off ECO (11_eco), signoff-2 netlist, new floorplan
+     - +0.460 (flow)
+     - 0
+     - +0.184 (flow)
+     - 3 edges over the adjusted capacity
+     - 0 router violations
+     - 1.15 (52.7% utilization)
+     - floorplan-1.rst
+   * - clock-skew-1
+     - b5d8b26 (signoff-2 run)
+     - trace of sign-off's clock_skew_ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-skew-1.rst
