@@ -19,7 +19,6 @@ set utilization_target 0.53
 set utilization_tolerance 0.06
 set halo 20.0
 set min_channel 60.0
-set limits signoff/serles_btk.limits.toml
 
 set core [$block getCoreArea]
 set macros {}
@@ -238,16 +237,10 @@ foreach net {VDD VSS} {
   verdict [expr {[catch {check_power_grid -net $net} connected] == 0 && $connected == 1}] "grid of $net connected"
 }
 
-# routing layers of the flow against the specification's top layer
-if {![file readable $limits]} {
-  error "check: cannot read $limits"
-}
-set channel [open $limits]
-set text [read $channel]
-close $channel
-if {![regexp {top_layer\s*=\s*"([^"]+)"} $text -> top_layer]} {
-  error "check: no top_layer in $limits"
-}
+# Routing layers of the flow against the specification's rule that signals
+# use Metal1 to Metal5. The locked limits no longer name a top layer, since
+# every port of the chip stands on its bond pad's TopMetal2.
+set top_layer Metal5
 set tech [ord::get_db_tech]
 set lowest [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]
 set highest [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
