@@ -10,6 +10,7 @@ module background
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  abort,
 
   // settings
@@ -286,11 +287,21 @@ module background
     c4_col <= c3_col;
     c4_row <= c3_row;
     c4_marks <= c3_marks;
-    if (read_owner_3[OWNER_CP]) begin
-      cp_threshold <= word_threshold;
-      cp_mean <= mean_q;
-      cp_clip_full <= clip_full_q;
-    end
+  end
+
+  logic cp_word_clk;
+
+  btk_clkgate u_gate_cp_word (
+    .clk         (clk),
+    .enable      (read_owner_3[OWNER_CP]),
+    .test_enable (scan_en),
+    .gclk        (cp_word_clk)
+  );
+
+  always_ff @(posedge cp_word_clk) begin
+    cp_threshold <= word_threshold;
+    cp_mean <= mean_q;
+    cp_clip_full <= clip_full_q;
   end
 
   // stage 4, clipping
@@ -361,13 +372,26 @@ module background
 
   assign bypass = c5_valid && (c5_tile_col == c4_col[7:3]);
 
+  logic old_sum_load;
+  logic old_sum_clk;
+
   always_ff @(posedge clk) begin
     c5_start <= (c4_col[2:0] == 3'd0);
-    if (c4_valid && (c4_col[2:0] == 3'd0)) begin
-      old_sum_p <= bypass ? new_sum_p : sum_p[c4_col[7:3]];
-      old_sum_d <= bypass ? new_sum_d : sum_d[c4_col[7:3]];
-      old_clip_count <= bypass ? new_clip_count : clip_count[c4_col[7:3]];
-    end
+  end
+
+  assign old_sum_load = c4_valid && (c4_col[2:0] == 3'd0);
+
+  btk_clkgate u_gate_old_sum (
+    .clk         (clk),
+    .enable      (old_sum_load),
+    .test_enable (scan_en),
+    .gclk        (old_sum_clk)
+  );
+
+  always_ff @(posedge old_sum_clk) begin
+    old_sum_p <= bypass ? new_sum_p : sum_p[c4_col[7:3]];
+    old_sum_d <= bypass ? new_sum_d : sum_d[c4_col[7:3]];
+    old_clip_count <= bypass ? new_clip_count : clip_count[c4_col[7:3]];
   end
 
   always_comb begin
@@ -390,15 +414,22 @@ module background
   assign new_sum_d = base_sum_d + {6'd0, c5_deviation};
   assign new_clip_count = base_clip_count + {6'd0, c5_clipped};
 
-  always_ff @(posedge clk) begin
-    if (c5_valid) begin
-      working_sum_p <= new_sum_p;
-      working_sum_d <= new_sum_d;
-      working_clip_count <= new_clip_count;
-      sum_p[c5_tile_col] <= new_sum_p;
-      sum_d[c5_tile_col] <= new_sum_d;
-      clip_count[c5_tile_col] <= new_clip_count;
-    end
+  logic tile_sums_clk;
+
+  btk_clkgate u_gate_tile_sums (
+    .clk         (clk),
+    .enable      (c5_valid),
+    .test_enable (scan_en),
+    .gclk        (tile_sums_clk)
+  );
+
+  always_ff @(posedge tile_sums_clk) begin
+    working_sum_p <= new_sum_p;
+    working_sum_d <= new_sum_d;
+    working_clip_count <= new_clip_count;
+    sum_p[c5_tile_col] <= new_sum_p;
+    sum_d[c5_tile_col] <= new_sum_d;
+    clip_count[c5_tile_col] <= new_clip_count;
   end
 
   // write-back queue
@@ -563,16 +594,23 @@ module background
   assign sample_mean = queue[0].sum_p[17:2];
   assign sample_dev = queue[0].sum_d[17:4];
 
-  always_ff @(posedge clk) begin
-    if (read_owner_2[OWNER_WB]) begin
-      mean_difference <= {1'b0, sample_mean} - {1'b0, word_mean};
-      dev_difference <= {1'b0, sample_dev} - {1'b0, word_dev};
-      old_mean <= word_mean;
-      old_dev <= word_dev;
-      old_clip <= word_clip;
-      wb_seeded <= queue[0].seed || (word_clip == 2'd3);
-      many_clipped <= queue[0].clip_count > 7'd32;
-    end
+  logic average_clk;
+
+  btk_clkgate u_gate_average (
+    .clk         (clk),
+    .enable      (read_owner_2[OWNER_WB]),
+    .test_enable (scan_en),
+    .gclk        (average_clk)
+  );
+
+  always_ff @(posedge average_clk) begin
+    mean_difference <= {1'b0, sample_mean} - {1'b0, word_mean};
+    dev_difference <= {1'b0, sample_dev} - {1'b0, word_dev};
+    old_mean <= word_mean;
+    old_dev <= word_dev;
+    old_clip <= word_clip;
+    wb_seeded <= queue[0].seed || (word_clip == 2'd3);
+    many_clipped <= queue[0].clip_count > 7'd32;
   end
 
   assign mean_step = $signed(mean_difference) >>> bg_rate_q;
@@ -584,10 +622,20 @@ module background
   assign next_dev = (raw_dev < dev_floor_q) ? dev_floor_q : raw_dev;
   assign next_clip = (wb_seeded || !many_clipped) ? 2'd0 : old_clip + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (wb_state == WB_AVERAGE) begin
-      wb_word <= {next_clip, next_dev, next_mean};
-    end
+  logic wb_word_load;
+  logic wb_word_clk;
+
+  assign wb_word_load = wb_state == WB_AVERAGE;
+
+  btk_clkgate u_gate_wb_word (
+    .clk         (clk),
+    .enable      (wb_word_load),
+    .test_enable (scan_en),
+    .gclk        (wb_word_clk)
+  );
+
+  always_ff @(posedge wb_word_clk) begin
+    wb_word <= {next_clip, next_dev, next_mean};
   end
 
   // SPI access
@@ -605,10 +653,17 @@ module background
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_owner_2[OWNER_SPI]) begin
-      tab_rdata <= table_word;
-    end
+  logic tab_rdata_clk;
+
+  btk_clkgate u_gate_tab_rdata (
+    .clk         (clk),
+    .enable      (read_owner_2[OWNER_SPI]),
+    .test_enable (scan_en),
+    .gclk        (tab_rdata_clk)
+  );
+
+  always_ff @(posedge tab_rdata_clk) begin
+    tab_rdata <= table_word;
   end
 
   // centre stream, stages 1 to 4
@@ -676,14 +731,36 @@ module background
     f4_col <= f3_col;
     f4_row <= f3_row;
     f4_marks <= f3_marks;
-    if (read_owner_3[OWNER_SF]) begin
-      sf_next_threshold <= word_threshold;
-      sf_next_mean <= mean_q;
-    end
-    if (f4_valid && f4_marks[3]) begin
-      sf_threshold <= sf_next_threshold;
-      sf_mean <= sf_next_mean;
-    end
+  end
+
+  logic sf_word_clk;
+  logic sf_threshold_load;
+  logic sf_threshold_clk;
+
+  btk_clkgate u_gate_sf_word (
+    .clk         (clk),
+    .enable      (read_owner_3[OWNER_SF]),
+    .test_enable (scan_en),
+    .gclk        (sf_word_clk)
+  );
+
+  always_ff @(posedge sf_word_clk) begin
+    sf_next_threshold <= word_threshold;
+    sf_next_mean <= mean_q;
+  end
+
+  assign sf_threshold_load = f4_valid && f4_marks[3];
+
+  btk_clkgate u_gate_sf_threshold (
+    .clk         (clk),
+    .enable      (sf_threshold_load),
+    .test_enable (scan_en),
+    .gclk        (sf_threshold_clk)
+  );
+
+  always_ff @(posedge sf_threshold_clk) begin
+    sf_threshold <= sf_next_threshold;
+    sf_mean <= sf_next_mean;
   end
 
   // stage 4, decision and weight

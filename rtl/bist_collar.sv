@@ -11,6 +11,7 @@ module bist_collar #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // from the sequencer
   input  logic            bist_en,
@@ -67,7 +68,25 @@ module bist_collar #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Outside BIST the flags stop following the macro output. Read and compare
+  // strobes are already low then, so the fail flag is not affected. The clear
+  // only comes with bist_en, but it opens the gate by itself, so that the
+  // functional mode's case analysis on bist_en leaves these flops clocked.
+  // Reset opens the gate too: a reset that is low from power-up has no falling
+  // edge in simulation, so these flops would only clear on a clock edge.
+  logic compare_load;
+  logic compare_clk;
+
+  assign compare_load = bist_en | bist_clear | !rst_n;
+
+  btk_clkgate u_gate_compare (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gclk        (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       compare_valid <= 1'b0;

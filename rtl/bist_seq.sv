@@ -8,6 +8,7 @@ module bist_seq #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   input  logic              invert,
 
@@ -61,7 +62,22 @@ module bist_seq #(
   assign bist_wen = (state == STATE_MARCH) && !read_op;
   assign bist_data = write_value;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The sequencer is clocked from start to the end of the drain. Reset opens
+  // its gate too: a reset that is low from power-up has no falling edge in
+  // simulation, so these flops would only clear on a clock edge.
+  logic sequencer_load;
+  logic sequencer_clk;
+
+  assign sequencer_load = start || bist_clear || (state != STATE_IDLE) || !rst_n;
+
+  btk_clkgate u_gate_sequencer (
+    .clk         (clk),
+    .enable      (sequencer_load),
+    .test_enable (scan_en),
+    .gclk        (sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       element <= 3'd0;

@@ -289,6 +289,7 @@ module btk_core
     .spi_miso_en  (spi_miso_en),
     .clk          (clk_g3),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .spi_ready    (spi_ready),
     .bus_req      (bus_req),
     .bus_write    (bus_write),
@@ -302,6 +303,7 @@ module btk_core
   regfile u_regfile (
     .clk                (clk_g3),
     .rst_n              (rst_core_n),
+    .scan_en            (scan_en),
     .bus_req            (bus_req),
     .bus_write          (bus_write),
     .bus_space          (bus_space),
@@ -398,6 +400,7 @@ module btk_core
   correction u_correction (
     .clk           (clk_g0),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .abort         (px_abort),
     .px_valid      (px_valid),
     .px_data       (px_data),
@@ -431,6 +434,7 @@ module btk_core
   spot_filter u_spot_filter (
     .clk            (clk_g0),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .abort          (px_abort),
     .cp_valid       (cp_valid),
     .cp_value       (cp_value),
@@ -460,6 +464,7 @@ module btk_core
   background u_background (
     .clk          (clk_g0),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .abort        (px_abort),
     .k            (k),
     .bg_rate      (bg_rate),
@@ -508,6 +513,7 @@ module btk_core
   labeler u_labeler (
     .clk              (clk_g1),
     .rst_n            (rst_core_n),
+    .scan_en          (scan_en),
     .abort            (px_abort),
     .bg_valid         (bg_valid),
     .bg_fg            (bg_fg),
@@ -548,6 +554,7 @@ module btk_core
   moments u_moments (
     .clk           (clk_g1),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .lb_valid      (lb_valid),
     .lb_fg         (lb_fg),
     .lb_label      (lb_label),
@@ -584,6 +591,7 @@ module btk_core
   readout u_readout (
     .clk            (clk_g1),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .eq_table       (eq_table),
     .label_count    (label_count),
     .lb_overflow    (lb_overflow),
@@ -617,6 +625,7 @@ module btk_core
     .clk_a        (clk_g2),
     .clk_b        (clk_g3),
     .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
     .sp_valid     (sp_valid),
     .sp_count     (sp_count),
     .sp_sat       (sp_sat),
@@ -681,6 +690,7 @@ module btk_core
   bist_seq #(.MACROS(11)) u_bist_seq (
     .clk         (clk_g3),
     .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
     .start       (bist_start),
     .invert      (bist_invert),
     .bist_en     (bist_en),
@@ -768,6 +778,7 @@ module btk_core
   bist_collar #(.WORDS(1024), .BITS(64)) u_map0_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -807,6 +818,7 @@ module btk_core
   bist_collar #(.WORDS(1024), .BITS(64)) u_map1_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -846,6 +858,7 @@ module btk_core
   bist_collar #(.WORDS(1024), .BITS(64)) u_map2_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -885,6 +898,7 @@ module btk_core
   bist_collar #(.WORDS(1024), .BITS(64)) u_map3_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -925,6 +939,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(32)) u_linebuf_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -967,6 +982,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(32)) u_bgtable_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -1007,6 +1023,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(16)) u_labelrow_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -1049,6 +1066,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(64)) u_moment0_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -1088,6 +1106,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(64)) u_moment1_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -1127,6 +1146,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(64)) u_moment2_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),
@@ -1166,6 +1186,7 @@ module btk_core
   bist_collar #(.WORDS(256), .BITS(64)) u_moment3_collar (
     .clk            (clk_g3),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
     .bist_en        (bist_en),
     .bist_clear     (bist_clear),
     .bist_men       (bist_men),

@@ -10,6 +10,7 @@ module correction
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  abort,
 
   // pixel stream
@@ -126,26 +127,45 @@ module correction
   end
 
   // map outputs, registered at once
+  // The word register loads only in the cycle after a read, so it keeps the
+  // read's word while the macros are idle or written.
   logic [3:0][63:0] map_word_q;
+  logic             map_word_load;
+  logic             map_word_clk;
+  logic             s1_fetch;
 
-  always_ff @(posedge clk) begin
+  assign map_word_load = s1_fetch | spi_read_1;
+
+  btk_clkgate u_gate_map_word (
+    .clk         (clk),
+    .enable      (map_word_load),
+    .test_enable (scan_en),
+    .gclk        (map_word_clk)
+  );
+
+  always_ff @(posedge map_word_clk) begin
     map_word_q <= map_sram_dout;
   end
 
   // SPI read data
   logic [63:0] spi_word;
+  logic        map_rdata_clk;
 
   assign spi_word = map_word_q[map_addr[12:11]];
 
-  always_ff @(posedge clk) begin
-    if (spi_read_2) begin
-      map_rdata <= map_addr[0] ? spi_word[63:32] : spi_word[31:0];
-    end
+  btk_clkgate u_gate_map_rdata (
+    .clk         (clk),
+    .enable      (spi_read_2),
+    .test_enable (scan_en),
+    .gclk        (map_rdata_clk)
+  );
+
+  always_ff @(posedge map_rdata_clk) begin
+    map_rdata <= map_addr[0] ? spi_word[63:32] : spi_word[31:0];
   end
 
   // stages 1 and 2, waiting for the word
   logic        s1_valid;
-  logic        s1_fetch;
   logic [11:0] s1_raw;
   logic [7:0]  s1_col;
   logic [5:0]  s1_row;
@@ -204,10 +224,23 @@ module correction
     end
   end
 
+  logic held_word_load;
+  logic held_word_clk;
+
+  assign held_word_load = s2_valid && s2_fetch;
+
+  btk_clkgate u_gate_held_word (
+    .clk         (clk),
+    .enable      (held_word_load),
+    .test_enable (scan_en),
+    .gclk        (held_word_clk)
+  );
+
+  always_ff @(posedge held_word_clk) begin
+    held_word <= group_word;
+  end
+
   always_ff @(posedge clk) begin
-    if (s2_valid && s2_fetch) begin
-      held_word <= group_word;
-    end
     s3_offset <= difference[12] ? 12'd0 : difference[11:0];
     s3_gain <= lane[15:8];
     s3_col <= s2_col;

@@ -12,6 +12,7 @@ module labeler
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 abort,
 
   input  logic                                 bg_valid,
@@ -119,18 +120,25 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      s1_fg <= bg_fg;
-      s1_weight <= bg_weight;
-      s1_col <= bg_col;
-      s1_row <= bg_row;
-      s1_first <= bg_first;
-      s1_eol <= bg_eol;
-      s1_eow <= bg_eow;
-      s1_row_start <= bg_first | after_eol;
-      s1_first_row <= bg_first | first_row;
-    end
+  logic stage1_clk;
+
+  btk_clkgate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    s1_fg <= bg_fg;
+    s1_weight <= bg_weight;
+    s1_col <= bg_col;
+    s1_row <= bg_row;
+    s1_first <= bg_first;
+    s1_eol <= bg_eol;
+    s1_eow <= bg_eow;
+    s1_row_start <= bg_first | after_eol;
+    s1_first_row <= bg_first | first_row;
   end
 
   // stage 2: neighbour window
@@ -163,20 +171,27 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s1_valid) begin
-      n_entry <= ne_entry;
-      ne_entry <= labelrow_b_dout[7:0];
-      s2_fg <= s1_fg;
-      s2_weight <= s1_weight;
-      s2_col <= s1_col;
-      s2_row <= s1_row;
-      s2_eol <= s1_eol;
-      s2_eow <= s1_eow;
-      s2_ne_allowed <= !s1_first_row & !s1_eol;
-      s2_a_valid <= n_present | nw_present;
-      s2_a_label <= n_present ? ne_entry[6:0] : n_entry[6:0];
-    end
+  logic stage2_clk;
+
+  btk_clkgate u_gate_stage2 (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gclk        (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
+    n_entry <= ne_entry;
+    ne_entry <= labelrow_b_dout[7:0];
+    s2_fg <= s1_fg;
+    s2_weight <= s1_weight;
+    s2_col <= s1_col;
+    s2_row <= s1_row;
+    s2_eol <= s1_eol;
+    s2_eow <= s1_eow;
+    s2_ne_allowed <= !s1_first_row & !s1_eol;
+    s2_a_valid <= n_present | nw_present;
+    s2_a_label <= n_present ? ne_entry[6:0] : n_entry[6:0];
   end
 
   // stage 3: resolve
@@ -256,7 +271,24 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The table and the run's root change only on a foreground pixel in stage 3.
+  // The gate opens on every such pixel, because the merge and allocate
+  // decisions lie behind the table read and the root compare. Reset opens it
+  // too: a reset that is low from power-up has no falling edge in simulation,
+  // so these flops would only clear on a clock edge.
+  logic table_load;
+  logic equiv_table_clk;
+
+  assign table_load = (s2_valid & s2_fg) | !rst_n;
+
+  btk_clkgate u_gate_equiv_table (
+    .clk         (clk),
+    .enable      (table_load),
+    .test_enable (scan_en),
+    .gclk        (equiv_table_clk)
+  );
+
+  always_ff @(posedge equiv_table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_q <= '0;
     end else begin
@@ -278,8 +310,6 @@ module labeler
       run_active <= 1'b0;
       run_dropped <= 1'b0;
       run_new <= 1'b0;
-      run_label <= '0;
-      run_root <= '0;
       label_count <= '0;
       lb_overflow <= 1'b0;
     end else begin
@@ -292,10 +322,6 @@ module labeler
         run_dropped <= drop_run;
         run_new <= allocate;
       end
-      if (s2_valid & s2_fg) begin
-        run_label <= label_next;
-        run_root <= root_next;
-      end
       if (s1_valid & s1_first) begin
         label_count <= '0;
       end else if (allocate) begin
@@ -306,6 +332,16 @@ module labeler
       end else if (drop_run) begin
         lb_overflow <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge equiv_table_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_label <= '0;
+      run_root <= '0;
+    end else begin
+      run_label <= label_next;
+      run_root <= root_next;
     end
   end
 
@@ -323,12 +359,19 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      write_col <= s2_col;
-      write_fg <= s2_fg & !pixel_dropped;
-      write_label <= label_next;
-    end
+  logic stage3_clk;
+
+  btk_clkgate u_gate_stage3 (
+    .clk         (clk),
+    .enable      (s2_valid),
+    .test_enable (scan_en),
+    .gclk        (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
+    write_col <= s2_col;
+    write_fg <= s2_fg & !pixel_dropped;
+    write_label <= label_next;
   end
 
   assign labelrow_a_men = write_valid;
@@ -374,19 +417,17 @@ module labeler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      held_fg <= s2_fg;
-      held_label <= label_next;
-      held_drop <= s2_fg & pixel_dropped;
-      held_run_new <= run_start ? allocate : run_new;
-      held_run_start <= run_start;
-      held_weight <= s2_weight;
-      held_col <= s2_col;
-      held_row <= s2_row;
-      held_eol <= s2_eol;
-      held_eow <= s2_eow;
-    end
+  always_ff @(posedge stage3_clk) begin
+    held_fg <= s2_fg;
+    held_label <= label_next;
+    held_drop <= s2_fg & pixel_dropped;
+    held_run_new <= run_start ? allocate : run_new;
+    held_run_start <= run_start;
+    held_weight <= s2_weight;
+    held_col <= s2_col;
+    held_row <= s2_row;
+    held_eol <= s2_eol;
+    held_eow <= s2_eow;
   end
 
 endmodule

@@ -11,6 +11,7 @@ module moments
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  lb_valid,
   input  logic                  lb_fg,
@@ -80,17 +81,24 @@ module moments
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lb_valid) begin
-      m1_start <= lb_run_start;
-      m1_end <= lb_run_end;
-      m1_new <= lb_run_new;
-      m1_label <= lb_label;
-      m1_x <= lb_col;
-      m1_y <= lb_row;
-      m1_weight <= lb_weight;
-      m1_wx <= lb_weight * lb_col;
-    end
+  logic stage1_clk;
+
+  btk_clkgate u_gate_stage1 (
+    .clk         (clk),
+    .enable      (lb_valid),
+    .test_enable (scan_en),
+    .gclk        (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
+    m1_start <= lb_run_start;
+    m1_end <= lb_run_end;
+    m1_new <= lb_run_new;
+    m1_label <= lb_label;
+    m1_x <= lb_col;
+    m1_y <= lb_row;
+    m1_weight <= lb_weight;
+    m1_wx <= lb_weight * lb_col;
   end
 
   // stage 2: run sums
@@ -114,14 +122,21 @@ module moments
   assign mxx_next = (m1_start ? '0 : run_mxx) + RUN_MXX_BITS'(pixel_wxx);
   assign xmin_next = m1_start ? m1_x : run_xmin;
 
-  always_ff @(posedge clk) begin
-    if (m1_valid) begin
-      run_count <= count_next;
-      run_weight <= weight_next;
-      run_mx <= mx_next;
-      run_mxx <= mxx_next;
-      run_xmin <= xmin_next;
-    end
+  logic run_sums_clk;
+
+  btk_clkgate u_gate_run_sums (
+    .clk         (clk),
+    .enable      (m1_valid),
+    .test_enable (scan_en),
+    .gclk        (run_sums_clk)
+  );
+
+  always_ff @(posedge run_sums_clk) begin
+    run_count <= count_next;
+    run_weight <= weight_next;
+    run_mx <= mx_next;
+    run_mxx <= mxx_next;
+    run_xmin <= xmin_next;
   end
 
   // run end queue
@@ -153,18 +168,25 @@ module moments
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run_done) begin
-      queue_count <= count_next;
-      queue_weight <= weight_next;
-      queue_mx <= mx_next;
-      queue_mxx <= mxx_next;
-      queue_xmin <= xmin_next;
-      queue_xmax <= m1_x;
-      queue_y <= m1_y;
-      queue_label <= m1_label;
-      queue_replace <= m1_new;
-    end
+  logic run_queue_clk;
+
+  btk_clkgate u_gate_run_queue (
+    .clk         (clk),
+    .enable      (run_done),
+    .test_enable (scan_en),
+    .gclk        (run_queue_clk)
+  );
+
+  always_ff @(posedge run_queue_clk) begin
+    queue_count <= count_next;
+    queue_weight <= weight_next;
+    queue_mx <= mx_next;
+    queue_mxx <= mxx_next;
+    queue_xmin <= xmin_next;
+    queue_xmax <= m1_x;
+    queue_y <= m1_y;
+    queue_label <= m1_label;
+    queue_replace <= m1_new;
   end
 
   // row moments at issue
@@ -186,21 +208,28 @@ module moments
 
   assign queue_y_squared = queue_y * queue_y;
 
-  always_ff @(posedge clk) begin
-    if (pixel_read) begin
-      add_count <= queue_count;
-      add_weight <= queue_weight;
-      add_mx <= queue_mx;
-      add_my <= RUN_MY_BITS'(queue_weight * queue_y);
-      add_mxx <= queue_mxx;
-      add_myy <= RUN_MYY_BITS'(queue_weight * queue_y_squared);
-      add_mxy <= RUN_MXY_BITS'(queue_mx * queue_y);
-      add_xmin <= queue_xmin;
-      add_xmax <= queue_xmax;
-      add_y <= queue_y;
-      add_label <= queue_label;
-      add_replace <= queue_replace;
-    end
+  logic run_add_clk;
+
+  btk_clkgate u_gate_run_add (
+    .clk         (clk),
+    .enable      (pixel_read),
+    .test_enable (scan_en),
+    .gclk        (run_add_clk)
+  );
+
+  always_ff @(posedge run_add_clk) begin
+    add_count <= queue_count;
+    add_weight <= queue_weight;
+    add_mx <= queue_mx;
+    add_my <= RUN_MY_BITS'(queue_weight * queue_y);
+    add_mxx <= queue_mxx;
+    add_myy <= RUN_MYY_BITS'(queue_weight * queue_y_squared);
+    add_mxy <= RUN_MXY_BITS'(queue_mx * queue_y);
+    add_xmin <= queue_xmin;
+    add_xmax <= queue_xmax;
+    add_y <= queue_y;
+    add_label <= queue_label;
+    add_replace <= queue_replace;
   end
 
   // record update
@@ -254,13 +283,11 @@ module moments
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_state <= SPI_IDLE;
-      rec_rdata <= '0;
       spi_word <= '0;
     end else begin
       case (spi_state)
         SPI_IDLE: begin
           if (rec_req & rec_write) begin
-            rec_rdata <= '0;
             spi_state <= SPI_ACK;
           end else if (spi_read) begin
             spi_word <= rec_addr[2:0];
@@ -268,7 +295,6 @@ module moments
           end
         end
         SPI_DATA: begin
-          rec_rdata <= moment_dout[32*spi_word +: 32];
           spi_state <= SPI_ACK;
         end
         SPI_ACK: begin
@@ -282,6 +308,31 @@ module moments
   end
 
   assign rec_ack = spi_state == SPI_ACK;
+
+  // record read data, cleared for a write
+  // Reset opens the gate too: a reset that is low from power-up has no falling
+  // edge in simulation, so these flops would only clear on a clock edge.
+  logic record_data_load;
+  logic record_data_clk;
+
+  assign record_data_load = (spi_state == SPI_DATA) | ((spi_state == SPI_IDLE) & rec_req & rec_write) | !rst_n;
+
+  btk_clkgate u_gate_record_data (
+    .clk         (clk),
+    .enable      (record_data_load),
+    .test_enable (scan_en),
+    .gclk        (record_data_clk)
+  );
+
+  always_ff @(posedge record_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_rdata <= '0;
+    end else if (spi_state == SPI_DATA) begin
+      rec_rdata <= moment_dout[32*spi_word +: 32];
+    end else begin
+      rec_rdata <= '0;
+    end
+  end
 
   // port arbitration
   logic [3:0] spi_bank;

@@ -12,6 +12,7 @@ module readout
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
 
   input  logic [N_LABELS-1:0][LABEL_BITS-1:0] eq_table,
   input  logic [7:0]                          label_count,
@@ -110,7 +111,52 @@ module readout
   assign walking = (state == PASS1) | (state == PASS2);
   assign ro_req = req_valid;
 
+  // walker steps
+  logic pass_start;
+  logic write_back;
+  logic root_start;
+
+  assign pass_start = (state == WAIT_MOMENTS & moments_done) | (state == WAIT_REPORT & first_word_seen);
+  // In pass 2 a finished root is written back before the next root's first
+  // read, because its record is still in the accumulator. Other labels need
+  // no write: the pixel path left valid clear in every record it wrote.
+  assign write_back = (state == PASS2) & open_now & (next_first | !any_pending);
+  assign root_start = !write_back & any_pending & next_first;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_open <= 1'b0;
+      ret_valid <= 1'b0;
+      ret_first <= 1'b0;
+    end else begin
+      ret_valid <= read_granted;
+      ret_first <= req_first;
+      if (pass_start) begin
+        root_open <= 1'b0;
+      end else if (walking & slot_free & root_start) begin
+        root_open <= state == PASS2;
+      end else if (write_granted) begin
+        root_open <= 1'b0;
+      end
+    end
+  end
+
+  // The request and the pending set change only while a pass starts or walks.
+  // Reset opens the gate too: a reset that is low from power-up has no falling
+  // edge in simulation, so these flops would only clear on a clock edge.
+  logic walker_load;
+  logic walker_clk;
+
+  assign walker_load = pass_start | walking | !rst_n;
+
+  btk_clkgate u_gate_walker (
+    .clk         (clk),
+    .enable      (walker_load),
+    .test_enable (scan_en),
+    .gclk        (walker_clk)
+  );
+
+  always_ff @(posedge walker_clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
       ro_write <= 1'b0;
@@ -119,42 +165,26 @@ module readout
       pending <= '0;
       root_q <= '0;
       root_known <= 1'b0;
-      root_open <= 1'b0;
-      ret_valid <= 1'b0;
-      ret_first <= 1'b0;
-    end else begin
-      ret_valid <= read_granted;
-      ret_first <= req_first;
-      if (write_granted) begin
-        root_open <= 1'b0;
-      end
-
-      if ((state == WAIT_MOMENTS & moments_done) | (state == WAIT_REPORT & first_word_seen)) begin
-        pending <= allocated;
-        root_known <= 1'b0;
-        root_open <= 1'b0;
-      end else if (walking & slot_free) begin
-        // In pass 2 a finished root is written back before the next root's first
-        // read, because its record is still in the accumulator. Other labels need
-        // no write: the pixel path left valid clear in every record it wrote.
-        if ((state == PASS2) & open_now & (next_first | !any_pending)) begin
-          req_valid <= !read_granted;
-          ro_write <= 1'b1;
-          ro_label <= root_q;
-        end else if (any_pending) begin
-          req_valid <= 1'b1;
-          ro_write <= 1'b0;
-          req_first <= next_first;
-          ro_label <= next_index;
-          pending[next_index] <= 1'b0;
-          if (next_first) begin
-            root_q <= next_index;
-            root_known <= 1'b1;
-            root_open <= state == PASS2;
-          end
-        end else begin
-          req_valid <= 1'b0;
+    end else if (pass_start) begin
+      pending <= allocated;
+      root_known <= 1'b0;
+    end else if (walking & slot_free) begin
+      if (write_back) begin
+        req_valid <= !read_granted;
+        ro_write <= 1'b1;
+        ro_label <= root_q;
+      end else if (any_pending) begin
+        req_valid <= 1'b1;
+        ro_write <= 1'b0;
+        req_first <= next_first;
+        ro_label <= next_index;
+        pending[next_index] <= 1'b0;
+        if (next_first) begin
+          root_q <= next_index;
+          root_known <= 1'b1;
         end
+      end else begin
+        req_valid <= 1'b0;
       end
     end
   end
@@ -177,11 +207,20 @@ module readout
     .merged (merged_record)
   );
 
-  always_ff @(posedge clk) begin
-    if (ret_valid & ret_first) begin
+  logic accumulator_clk;
+
+  btk_clkgate u_gate_accumulator (
+    .clk         (clk),
+    .enable      (ret_valid),
+    .test_enable (scan_en),
+    .gclk        (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    if (ret_first) begin
       acc_low <= ro_rdata[REC_SAT:0];
       acc_high <= ro_rdata[REC_YMAX_LSB+ROW_BITS-1:REC_WEIGHT_LSB];
-    end else if (ret_valid) begin
+    end else begin
       acc_low <= merged_record[REC_SAT:0];
       acc_high <= merged_record[REC_YMAX_LSB+ROW_BITS-1:REC_WEIGHT_LSB];
     end

@@ -7,6 +7,7 @@ module regfile
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // SPI bus
   input  logic        bus_req,
@@ -166,16 +167,58 @@ module regfile
     end
   end
 
-  // control and parameter registers
+  // control strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run <= 1'b0;
       port_run <= 1'b0;
-      pix_path_reset <= 1'b0;
-      bist_invert <= 1'b0;
       bist_start <= 1'b0;
       reseed <= 1'b0;
       track_clear <= 1'b0;
+      win_commit <= 1'b0;
+    end else begin
+      bist_start <= 1'b0;
+      reseed <= 1'b0;
+      track_clear <= 1'b0;
+      win_commit <= 1'b0;
+      port_run <= run && !bist_en;
+      if (reg_write) begin
+        case (index)
+          REG_CTRL: begin
+            bist_start <= bus_wdata[2] && !bus_wdata[0] && !run && !status_busy && !bist_en;
+            reseed <= bus_wdata[3];
+            track_clear <= bus_wdata[4];
+          end
+          REG_WIN_SIZE: begin
+            win_commit <= 1'b1;
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // control and parameter registers
+  // Reset opens each register gate too: a reset that is low from power-up has
+  // no falling edge in simulation, so these flops would only clear on a clock
+  // edge.
+  logic settings_load;
+  logic settings_clk;
+
+  assign settings_load = reg_write | !rst_n;
+
+  btk_clkgate u_gate_settings (
+    .clk         (clk),
+    .enable      (settings_load),
+    .test_enable (scan_en),
+    .gclk        (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= 1'b0;
+      pix_path_reset <= 1'b0;
+      bist_invert <= 1'b0;
       win_col_next <= '0;
       win_row_next <= '0;
       win_col <= '0;
@@ -183,7 +226,6 @@ module regfile
       win_width <= '0;
       win_height <= '0;
       win_toggle <= 1'b0;
-      win_commit <= 1'b0;
       k <= 6'd16;
       bg_rate <= 3'd3;
       dev_floor <= 14'd4;
@@ -195,69 +237,58 @@ module regfile
       max_misses <= 4'd3;
       irq_mask <= '0;
     end else begin
-      bist_start <= 1'b0;
-      reseed <= 1'b0;
-      track_clear <= 1'b0;
-      win_commit <= 1'b0;
-      port_run <= run && !bist_en;
-      if (reg_write) begin
-        case (index)
-          REG_CTRL: begin
-            run <= bus_wdata[0];
-            pix_path_reset <= bus_wdata[1];
-            bist_start <= bus_wdata[2] && !bus_wdata[0] && !run && !status_busy && !bist_en;
-            reseed <= bus_wdata[3];
-            track_clear <= bus_wdata[4];
-            bist_invert <= bus_wdata[5];
-          end
-          REG_WIN_COL: begin
-            win_col_next <= bus_wdata[11:0];
-          end
-          REG_WIN_ROW: begin
-            win_row_next <= bus_wdata[11:0];
-          end
-          REG_WIN_SIZE: begin
-            win_col <= win_col_next;
-            win_row <= win_row_next;
-            win_width <= bus_wdata[4:0];
-            win_height <= bus_wdata[10:8];
-            win_toggle <= ~win_toggle;
-            win_commit <= 1'b1;
-          end
-          REG_K: begin
-            k <= bus_wdata[5:0];
-          end
-          REG_BG_RATE: begin
-            bg_rate <= bus_wdata[2:0];
-          end
-          REG_DEV_FLOOR: begin
-            dev_floor <= bus_wdata[13:0];
-          end
-          REG_SIZE_MIN: begin
-            size_min <= bus_wdata[12:0];
-          end
-          REG_SIZE_MAX: begin
-            size_max <= bus_wdata[12:0];
-          end
-          REG_GATE: begin
-            gate <= bus_wdata[15:0];
-          end
-          REG_ALPHA: begin
-            alpha <= bus_wdata[7:0];
-          end
-          REG_BETA: begin
-            beta <= bus_wdata[7:0];
-          end
-          REG_MAX_MISSES: begin
-            max_misses <= bus_wdata[3:0];
-          end
-          REG_IRQ_MASK: begin
-            irq_mask <= {bus_wdata[7:3], 1'b0, bus_wdata[1]};
-          end
-          default: begin
-          end
-        endcase
-      end
+      case (index)
+        REG_CTRL: begin
+          run <= bus_wdata[0];
+          pix_path_reset <= bus_wdata[1];
+          bist_invert <= bus_wdata[5];
+        end
+        REG_WIN_COL: begin
+          win_col_next <= bus_wdata[11:0];
+        end
+        REG_WIN_ROW: begin
+          win_row_next <= bus_wdata[11:0];
+        end
+        REG_WIN_SIZE: begin
+          win_col <= win_col_next;
+          win_row <= win_row_next;
+          win_width <= bus_wdata[4:0];
+          win_height <= bus_wdata[10:8];
+          win_toggle <= ~win_toggle;
+        end
+        REG_K: begin
+          k <= bus_wdata[5:0];
+        end
+        REG_BG_RATE: begin
+          bg_rate <= bus_wdata[2:0];
+        end
+        REG_DEV_FLOOR: begin
+          dev_floor <= bus_wdata[13:0];
+        end
+        REG_SIZE_MIN: begin
+          size_min <= bus_wdata[12:0];
+        end
+        REG_SIZE_MAX: begin
+          size_max <= bus_wdata[12:0];
+        end
+        REG_GATE: begin
+          gate <= bus_wdata[15:0];
+        end
+        REG_ALPHA: begin
+          alpha <= bus_wdata[7:0];
+        end
+        REG_BETA: begin
+          beta <= bus_wdata[7:0];
+        end
+        REG_MAX_MISSES: begin
+          max_misses <= bus_wdata[3:0];
+        end
+        REG_IRQ_MASK: begin
+          irq_mask <= {bus_wdata[7:3], 1'b0, bus_wdata[1]};
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
@@ -328,25 +359,73 @@ module regfile
     if (!rst_n) begin
       clear_pixels <= 1'b0;
       clear_fifo_cycles <= 1'b0;
-      window_count <= '0;
-      perf_pixels <= '0;
-      perf_fifo_cycles <= '0;
     end else begin
       clear_pixels <= reg_write && index == REG_PERF_PIXELS;
       clear_fifo_cycles <= reg_write && index == REG_PERF_FIFO_CYCLES;
-      if (window_done) begin
-        window_count <= window_count + 16'd1;
-      end
-      if (clear_pixels) begin
-        perf_pixels <= '0;
-      end else if (perf_pixel) begin
-        perf_pixels <= perf_pixels + 32'd1;
-      end
-      if (clear_fifo_cycles) begin
-        perf_fifo_cycles <= '0;
-      end else if (perf_fifo) begin
-        perf_fifo_cycles <= perf_fifo_cycles + 32'd1;
-      end
+    end
+  end
+
+  logic window_count_load;
+  logic window_count_clk;
+
+  assign window_count_load = window_done | !rst_n;
+
+  btk_clkgate u_gate_window_count (
+    .clk         (clk),
+    .enable      (window_count_load),
+    .test_enable (scan_en),
+    .gclk        (window_count_clk)
+  );
+
+  always_ff @(posedge window_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count <= '0;
+    end else begin
+      window_count <= window_count + 16'd1;
+    end
+  end
+
+  logic perf_pixels_load;
+  logic perf_pixels_clk;
+
+  assign perf_pixels_load = clear_pixels | perf_pixel | !rst_n;
+
+  btk_clkgate u_gate_perf_pixels (
+    .clk         (clk),
+    .enable      (perf_pixels_load),
+    .test_enable (scan_en),
+    .gclk        (perf_pixels_clk)
+  );
+
+  always_ff @(posedge perf_pixels_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_pixels <= '0;
+    end else if (clear_pixels) begin
+      perf_pixels <= '0;
+    end else begin
+      perf_pixels <= perf_pixels + 32'd1;
+    end
+  end
+
+  logic perf_fifo_load;
+  logic perf_fifo_clk;
+
+  assign perf_fifo_load = clear_fifo_cycles | perf_fifo | !rst_n;
+
+  btk_clkgate u_gate_perf_fifo (
+    .clk         (clk),
+    .enable      (perf_fifo_load),
+    .test_enable (scan_en),
+    .gclk        (perf_fifo_clk)
+  );
+
+  always_ff @(posedge perf_fifo_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_fifo_cycles <= '0;
+    end else if (clear_fifo_cycles) begin
+      perf_fifo_cycles <= '0;
+    end else begin
+      perf_fifo_cycles <= perf_fifo_cycles + 32'd1;
     end
   end
 
@@ -382,10 +461,17 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (local_access) begin
-      reg_rdata <= read_value;
-    end
+  logic reg_rdata_clk;
+
+  btk_clkgate u_gate_reg_rdata (
+    .clk         (clk),
+    .enable      (local_access),
+    .test_enable (scan_en),
+    .gclk        (reg_rdata_clk)
+  );
+
+  always_ff @(posedge reg_rdata_clk) begin
+    reg_rdata <= read_value;
   end
 
 endmodule

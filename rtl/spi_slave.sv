@@ -16,6 +16,7 @@ module spi_slave (
   // core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        spi_ready,
   output logic        bus_req,
   output logic        bus_write,
@@ -194,18 +195,48 @@ module spi_slave (
   end
 
   // held words are stable while their toggle is in flight
-  always_ff @(posedge clk) begin
-    if (!bus_req && write_synced != write_seen) begin
+  logic write_posted;
+  logic read_posted;
+  logic bus_word_load;
+  logic bus_word_clk;
+  logic read_data_load;
+  logic read_data_clk;
+
+  assign write_posted = write_synced != write_seen;
+  assign read_posted = read_synced != read_seen;
+  assign bus_word_load = !bus_req && (write_posted || read_posted);
+
+  btk_clkgate u_gate_bus_word (
+    .clk         (clk),
+    .enable      (bus_word_load),
+    .test_enable (scan_en),
+    .gclk        (bus_word_clk)
+  );
+
+  // The loads repeat the gate's condition in full. Without it, synthesis builds
+  // the choice in front of these crossing words from gates, which can glitch.
+  always_ff @(posedge bus_word_clk) begin
+    if (!bus_req && write_posted) begin
       bus_space <= write_space;
       bus_addr <= write_addr;
       bus_wdata <= write_data;
-    end else if (!bus_req && read_synced != read_seen) begin
+    end else if (!bus_req && read_posted) begin
       bus_space <= read_space;
       bus_addr <= read_addr;
     end
-    if (bus_req && bus_ack && !bus_write) begin
-      read_data <= bus_rdata;
-    end
+  end
+
+  assign read_data_load = bus_req && bus_ack && !bus_write;
+
+  btk_clkgate u_gate_read_data (
+    .clk         (clk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gclk        (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    read_data <= bus_rdata;
   end
 
 endmodule

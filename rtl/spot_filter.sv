@@ -8,6 +8,7 @@ module spot_filter
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  abort,
 
   // corrected stream
@@ -131,11 +132,21 @@ module spot_filter
     s3_col <= s2_col;
     s3_row <= s2_row;
     s3_marks <= s2_marks;
-    if (s3_valid) begin
-      column_sum_1 <= s3_column_sum;
-      column_sum_2 <= column_sum_1;
-      centre_1 <= s3_centre;
-    end
+  end
+
+  logic window_clk;
+
+  btk_clkgate u_gate_window (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    column_sum_1 <= s3_column_sum;
+    column_sum_2 <= column_sum_1;
+    centre_1 <= s3_centre;
   end
 
   // the centre of pixel (r, c) is (r-1, c-1), interior when r >= 2 and c >= 2

@@ -9,6 +9,7 @@ module track_assoc #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] gate,
   input  logic [3:0]  max_misses,
   // spot from the divider
@@ -92,14 +93,28 @@ module track_assoc #(
     in_gate <= match_valid && within_gate;
   end
 
-  always_ff @(posedge clk) begin
+  // The kept spot changes only with a measured spot or a start. The gate
+  // opens on every measured spot, because keep lies behind the distance sum.
+  logic spot_load;
+  logic spot_clk;
+
+  assign spot_load = match_valid | start;
+
+  btk_clkgate u_gate_spot (
+    .clk         (clk),
+    .enable      (spot_load),
+    .test_enable (scan_en),
+    .gclk        (spot_clk)
+  );
+
+  always_ff @(posedge spot_clk) begin
     if (keep) begin
       spot_distance <= distance;
       spot_index <= match_index;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge spot_clk) begin
     if (keep) begin
       spot_count <= match_count;
     end else if (start) begin
@@ -152,6 +167,8 @@ module track_assoc #(
   // filter state
   track_filter u_filter (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .match_valid     (match_valid),
     .keep            (keep),
     .keep_dx         (dx),
     .keep_dy         (dy),
@@ -184,7 +201,21 @@ module track_assoc #(
   // misses stop at 15, so MAX_MISSES = 15 keeps a coasting track for ever
   assign misses_next = (misses == 4'd15) ? 4'd15 : misses + 4'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic track_load;
+  logic track_clk;
+
+  // Reset opens the gate too: a reset that is low from power-up has no falling
+  // edge in simulation, so these flops would only clear on a clock edge.
+  assign track_load = clear | start | settle | !rst_n;
+
+  btk_clkgate u_gate_track (
+    .clk         (clk),
+    .enable      (track_load),
+    .test_enable (scan_en),
+    .gclk        (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       start_pending <= 1'b0;

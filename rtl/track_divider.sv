@@ -8,6 +8,7 @@ module track_divider #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic                    in_end,
   input  logic [PAYLOAD_BITS-1:0] in_payload,
@@ -59,6 +60,11 @@ module track_divider #(
     partial_t                source_x;
     partial_t                source_y;
     partial_t                middle_x;
+    logic                    stage_clk;
+    logic [PAYLOAD_BITS-1:0] payload_q;
+    logic [23:0]             divisor_q;
+    partial_t                x_q;
+    partial_t                y_q;
 
     // stage input
     if (s == 0) begin : g_first
@@ -77,6 +83,17 @@ module track_divider #(
       assign source_y = stage_y[s-1];
     end
 
+    // A stage takes its operands only with a valid spot, and an empty stage
+    // keeps the last ones, which nothing reads. Each stage keeps them in
+    // registers of its own, because some tools read an array that is written
+    // on eight clocks as a memory and cannot map it.
+    btk_clkgate u_gate_stage (
+      .clk         (clk),
+      .enable      (source_valid),
+      .test_enable (scan_en),
+      .gclk        (stage_clk)
+    );
+
     // two quotient bits
     always_comb begin
       middle_x = divide_step(source_x, source_divisor);
@@ -89,12 +106,12 @@ module track_divider #(
         middle_y = divide_step(source_y, source_divisor);
       end
 
-      always_ff @(posedge clk) begin
-        stage_y[s] <= divide_step(middle_y, source_divisor);
+      always_ff @(posedge stage_clk) begin
+        y_q <= divide_step(middle_y, source_divisor);
       end
     end else begin : g_pass_y
-      always_ff @(posedge clk) begin
-        stage_y[s] <= source_y;
+      always_ff @(posedge stage_clk) begin
+        y_q <= source_y;
       end
     end
 
@@ -108,11 +125,16 @@ module track_divider #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      stage_payload[s] <= source_payload;
-      stage_divisor[s] <= source_divisor;
-      stage_x[s] <= divide_step(middle_x, source_divisor);
+    always_ff @(posedge stage_clk) begin
+      payload_q <= source_payload;
+      divisor_q <= source_divisor;
+      x_q <= divide_step(middle_x, source_divisor);
     end
+
+    assign stage_payload[s] = payload_q;
+    assign stage_divisor[s] = divisor_q;
+    assign stage_x[s] = x_q;
+    assign stage_y[s] = y_q;
   end
 
   assign out_valid = stage_valid[STAGES-1];

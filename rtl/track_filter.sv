@@ -5,7 +5,9 @@
 // not the spot survived, and the write picks the coasting value instead.
 module track_filter (
   input  logic        clk,
+  input  logic        scan_en,
   // kept residual and new track
+  input  logic        match_valid,
   input  logic        keep,
   input  logic [18:0] keep_dx,
   input  logic [18:0] keep_dy,
@@ -54,12 +56,57 @@ module track_filter (
   assign vx = velocity[0];
   assign vy = velocity[1];
 
+  // state gates, shared by both axes
+  logic residual_clk;
+  logic position_load;
+  logic position_clk;
+  logic velocity_load;
+  logic velocity_clk;
+  logic prediction_load;
+  logic prediction_clk;
+
+  // The residual gate opens on every measured spot, because keep lies behind
+  // the distance sum.
+  btk_clkgate u_gate_residual (
+    .clk         (clk),
+    .enable      (match_valid),
+    .test_enable (scan_en),
+    .gclk        (residual_clk)
+  );
+
+  assign position_load = enable & write_position;
+
+  btk_clkgate u_gate_position (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (scan_en),
+    .gclk        (position_clk)
+  );
+
+  assign velocity_load = enable & write_velocity & (has_spot | starting);
+
+  btk_clkgate u_gate_velocity (
+    .clk         (clk),
+    .enable      (velocity_load),
+    .test_enable (scan_en),
+    .gclk        (velocity_clk)
+  );
+
+  assign prediction_load = start | (enable & write_prediction);
+
+  btk_clkgate u_gate_prediction (
+    .clk         (clk),
+    .enable      (prediction_load),
+    .test_enable (scan_en),
+    .gclk        (prediction_clk)
+  );
+
   for (genvar axis = 0; axis < 2; axis++) begin : g_axis
     logic [18:0] residual;
     logic [25:0] accumulator;
 
     // residual of the kept spot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge residual_clk) begin
       if (keep) begin
         residual <= keep_residual[axis];
       end
@@ -125,22 +172,20 @@ module track_filter (
       end
     end
 
+    always_ff @(posedge position_clk) begin
+      position[axis] <= has_spot ? new_position : prediction[axis];
+    end
+
+    always_ff @(posedge velocity_clk) begin
+      velocity[axis] <= has_spot ? new_velocity : 16'b0;
+    end
+
     // A new track takes its position into the prediction at once. The report
     // reads only active slots, so a free slot may change while a report leaves.
-    always_ff @(posedge clk) begin
-      if (enable && write_position) begin
-        position[axis] <= has_spot ? new_position : prediction[axis];
-      end
-      if (enable && write_velocity) begin
-        if (has_spot) begin
-          velocity[axis] <= new_velocity;
-        end else if (starting) begin
-          velocity[axis] <= 16'b0;
-        end
-      end
+    always_ff @(posedge prediction_clk) begin
       if (start) begin
         prediction[axis] <= {2'b0, start_position[axis]};
-      end else if (enable && write_prediction) begin
+      end else begin
         prediction[axis] <= new_prediction;
       end
     end

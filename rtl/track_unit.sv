@@ -12,6 +12,7 @@ module track_unit #(
   input  logic        clk_a,
   input  logic        clk_b,
   input  logic        rst_n,
+  input  logic        scan_en,
   // spots
   input  logic        sp_valid,
   input  logic [12:0] sp_count,
@@ -77,7 +78,18 @@ module track_unit #(
     end
   end
 
-  always_ff @(posedge clk_b) begin
+  // Operands are taken with every spot, the candidate test being too deep for
+  // the gate, and the divider reads them only after a candidate.
+  logic operand_clk;
+
+  btk_clkgate u_gate_operand (
+    .clk         (clk_b),
+    .enable      (sp_valid),
+    .test_enable (scan_en),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     in_count <= sp_count;
     in_weight <= sp_weight;
     in_mx <= sp_mx;
@@ -96,6 +108,7 @@ module track_unit #(
   ) u_divider (
     .clk        (clk_b),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (in_valid),
     .in_end     (in_end),
     .in_payload (in_count),
@@ -335,10 +348,6 @@ module track_unit #(
       pending_roots <= 8'b0;
       pending_overflow <= 1'b0;
       pending_saturated <= 1'b0;
-      tr_spots <= 8'b0;
-      tr_overflow <= 1'b0;
-      tr_saturated <= 1'b0;
-      tr_window <= 12'b0;
     end else begin
       if (sp_valid || sp_end) begin
         window_open <= 1'b1;
@@ -354,12 +363,34 @@ module track_unit #(
       end else if (settle) begin
         pending_saturated <= 1'b0;
       end
-      if (settle) begin
-        tr_spots <= pending_roots;
-        tr_overflow <= pending_overflow;
-        tr_saturated <= pending_saturated;
-        tr_window <= tr_window + 12'd1;
-      end
+    end
+  end
+
+  logic summary_load;
+  logic summary_clk;
+
+  // Reset opens the gate too: a reset that is low from power-up has no falling
+  // edge in simulation, so these flops would only clear on a clock edge.
+  assign summary_load = settle | !rst_n;
+
+  btk_clkgate u_gate_summary (
+    .clk         (clk_b),
+    .enable      (summary_load),
+    .test_enable (scan_en),
+    .gclk        (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tr_spots <= 8'b0;
+      tr_overflow <= 1'b0;
+      tr_saturated <= 1'b0;
+      tr_window <= 12'b0;
+    end else begin
+      tr_spots <= pending_roots;
+      tr_overflow <= pending_overflow;
+      tr_saturated <= pending_saturated;
+      tr_window <= tr_window + 12'd1;
     end
   end
 
@@ -440,6 +471,7 @@ module track_unit #(
     ) u_assoc (
       .clk             (slot_clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .gate            (gate),
       .max_misses      (max_misses),
       .spot_zx         (spot_zx),
