@@ -5,10 +5,17 @@ set_input_delay -clock spi_sck -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sck -max 14.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
-# spi_cs_n only resets the frame logic and passes a synchronizer into the
-# core clock, both without a relation to spi_sck, so it gets a bound on its
-# delay in place of a budget against spi_sck.
+# spi_cs_n resets the SPI frame logic asynchronously and passes a synchronizer
+# into the core clock, so it is bounded instead of timed against spi_sck. The
+# host gives at least 10 ns of setup from its fall to the first spi_sck edge,
+# and we take no credit for the SPI tree's insertion, so the reset release with
+# its recovery time must arrive within those 10 ns. The same bound and the three
+# core cycles of the arming synchronizer make up the 40 ns of spi_cs_n high.
 set_max_delay 10.0 -ignore_clock_latency -from [get_ports spi_cs_n]
+
+# The host holds spi_cs_n low at least 5 ns after the last spi_sck edge, which
+# is longer than the SPI tree's insertion, so even a path of zero delay from the
+# pin reaches the frame logic after that edge.
 set_false_path -hold -from [get_ports spi_cs_n]
 
 # The host samples spi_miso only after a read's header and turnaround clocks,

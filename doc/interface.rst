@@ -83,8 +83,8 @@ All timing is at the pins. A cycle is a core cycle of 10 ns.
      - in
      - sg13g2_IOPadIn
      - north
-     - ``spi_sck`` falling
-     - Input delay 14 ns of 40 ns, frame rules in SPI port
+     - asynchronous
+     - Setup and hold to ``spi_sck`` as the frame timing in SPI port gives
    * - ``spi_mosi``
      - in
      - sg13g2_IOPadIn
@@ -149,8 +149,10 @@ Sensor port
 The port is single data rate. The chip takes ``pix_fval``, ``pix_lval`` and
 ``pix_data`` on each rising edge of ``pix_clk``. A frame is the time
 ``pix_fval`` is high. A line is a time ``pix_lval`` is high within a frame, and
-each rising edge with both high carries one pixel. Sensor row ρ is the ρ-th line
-of the frame and column κ the κ-th pixel of the line, both counted from 0.
+each rising edge with both high carries one pixel. The frame ends at the first
+rising edge with ``pix_fval`` low, whatever ``pix_lval`` does at that edge or
+after it, and that edge carries no pixel. Sensor row ρ is the ρ-th line of the
+frame and column κ the κ-th pixel of the line, both counted from 0.
 
 The window is the pixels with ``WIN_ROW`` <= ρ < ``WIN_ROW`` + H and ``WIN_COL``
 <= κ < ``WIN_COL`` + W, where W = 8 (``WIN_SIZE[4:0]`` + 1) and H = 8
@@ -168,10 +170,19 @@ The sensor must meet these rules:
 ``WIN_COL`` and ``WIN_ROW`` range from 0 to 4095, and a window may reach past
 sensor row or column 4095 (the port counts up to 8191).
 
-A frame that ends before its window's last pixel, or a window line that ends
-before the window's last column, aborts the window. The abort is seen when
-``pix_fval`` or ``pix_lval`` falls. The window gives no report and ``STATUS[6]``
-is set. The frame that follows is taken normally.
+A window begins with its first pixel. A frame that ends after that and before
+the window's last pixel, or a window line that ends before the window's last
+column, aborts the window. The abort is seen when ``pix_fval`` or ``pix_lval``
+falls. The window gives no report, ``STATUS[6]`` is set and ``PERF_PIXELS``
+counts the pixels taken. A frame that ends before the window's first pixel gives
+no window: no pixel enters the core and ``STATUS`` does not change. In both
+cases the frame that follows is taken normally.
+
+For example, take an 8 x 8 window. If ``pix_fval`` falls while ``pix_lval`` stays
+high at the edge that would carry the window's first pixel, that edge carries
+no pixel, so the window never begins and ``STATUS[6]`` stays 0. If the same
+happens at the edge of window pixel 19 (row 2, column 3), the window is aborted
+with 19 pixels taken.
 
 The port takes a frame only when ``CTRL.RUN`` is 1, BIST is not running, the
 pixel path is out of reset, and the port has seen ``pix_fval`` low since then.
@@ -292,7 +303,8 @@ discarded, and a read has no side effect.
 
 Each word written takes effect in the core at most 210 ns after the edge that
 carries its last bit, and requests are carried out in the order of the frame.
-Raising ``spi_cs_n`` right after the last edge of a write does not lose it.
+Raising ``spi_cs_n`` at the least hold after the last edge of a write does not
+lose it.
 
 .. list-table:: Frame timing
    :header-rows: 1
@@ -300,16 +312,39 @@ Raising ``spi_cs_n`` right after the last edge of a write does not lose it.
 
    * - Rule
      - Least time
-   * - ``spi_cs_n`` fall to the first rising edge of ``spi_sck``
-     - 20 ns
-   * - last rising edge of ``spi_sck`` to ``spi_cs_n`` rise
-     - 20 ns
+   * - ``spi_cs_n`` fall to the first rising edge of ``spi_sck`` (setup)
+     - 10 ns
+   * - last rising edge of ``spi_sck`` to ``spi_cs_n`` rise (hold)
+     - 5 ns
    * - ``spi_cs_n`` high between frames
      - 40 ns
    * - ``rst_n`` rise to the first fall of ``spi_cs_n``
      - 80 ns
    * - ``spi_sck`` period
      - 40 ns
+
+All times are at the pins. Header bit 15 on ``spi_mosi`` must meet the same
+setup to edge 1 as every later bit meets to its own edge.
+
+The setup and the hold come from the way the frame logic is reset. While
+``spi_cs_n`` is high, the bit counter, the header state and the shift registers
+are held in an asynchronous reset, and the fall of ``spi_cs_n`` releases them
+directly, because ``spi_sck`` does not run between frames and a synchronizer on
+it would never clock. The path from the ``spi_cs_n`` pin to those reset pins,
+with the flops' recovery time, is timed to 10 ns at every corner. We take no
+credit for the delay of the SPI clock tree, so a setup of 10 ns has the logic
+out of reset before edge 1 reaches it.
+
+At the end of a write, the last edge posts the word, and the bit counter tells
+the request flops that this edge ends a word. The rise of ``spi_cs_n`` must
+therefore reach the counter's reset only after that edge has reached the
+flops. The edge needs the insertion delay of the SPI clock tree, which in test
+mode is part of the core clock tree and is built to the same 3.5 ns limit, and
+we take no credit for the delay of the ``spi_cs_n`` path. A hold of 5 ns covers
+the tree and the flops' hold time. The posted request, its address and its data
+are held in flops that ``spi_cs_n`` does not reset. Only the chip reset clears
+them, through the wake-up steps on the core clock after ``rst_n`` rises, so the
+rise of ``spi_cs_n`` cannot cancel a write whose last edge was taken.
 
 A frame that began before the chip reset ended is ignored, and ``spi_miso`` is
 0 during it. The port takes frames again once ``spi_cs_n`` has been high for 40

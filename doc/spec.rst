@@ -103,10 +103,12 @@ pix_port
 --------
 
 On the pixel clock, ``pix_fval``, ``pix_lval`` and ``pix_data[11:0]`` enter pad
-registers. A frame starts when ``pix_fval`` rises. The row counter counts lines
-(``pix_lval`` high within ``pix_fval``) and the column counter counts pixels in
-the line, both 13 bits and stopping at 8191, so a window that starts at row or
-column 4095 still fits. The window registers (``WIN_COL``,
+registers. A frame starts when ``pix_fval`` rises and ends at the first edge
+with ``pix_fval`` low. A pixel needs both ``pix_fval`` and ``pix_lval`` high, so
+the edge that ends the frame carries none, even with ``pix_lval`` high. The row
+counter counts lines (``pix_lval`` high within ``pix_fval``) and the column
+counter counts pixels in the line, both 13 bits and stopping at 8191, so a
+window that starts at row or column 4095 still fits. The window registers (``WIN_COL``,
 ``WIN_ROW`` and ``WIN_SIZE``) are committed together by a write of ``WIN_SIZE``.
 The committed set is latched at the frame start and holds for the whole frame.
 The crop stage writes each window pixel with its markers into the FIFO. It is
@@ -124,7 +126,8 @@ most and cannot fill.
 When a frame or a window line ends before the window's last pixel, the port
 writes one entry with only ``abort`` set. A frame that ends early is noticed
 when ``pix_fval`` falls, and a window line that ends before the window's last
-column when ``pix_lval`` falls.
+column when ``pix_lval`` falls. A window opens only at its first pixel, so a
+frame that ends before that pixel writes nothing at all.
 The core stages treat ``px_abort`` like a pixel path reset for that window.
 After any reset of the pixel side, and while ``RUN`` is 0 or BIST runs, the port
 ignores the sensor. It starts again only after it has seen ``pix_fval`` low.
@@ -765,9 +768,8 @@ Times after a reset
   clears ``PIX_RESET``, sets ``RUN`` or writes ``WIN_SIZE`` is taken with the new
   state: 210 ns for the write, 30 ns in the core and three pixel clocks at 12.5
   MHz (240 ns). An earlier frame is ignored whole or taken whole.
-* ``spi_cs_n`` rises at least 20 ns after the last rising edge of ``spi_sck``,
-  stays high at least 40 ns, and falls at least 20 ns before the first rising
-  edge of the next frame.
+* ``spi_cs_n`` stays high at least 40 ns between frames. Its setup and hold
+  against ``spi_sck`` are derived in the interface specification (SPI port).
 
 
 Modes

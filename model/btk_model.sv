@@ -977,6 +977,23 @@ package btk_model_pkg;
       discard_window(rows_done, 1'b1);
     endfunction
 
+    // A frame that ends, or a window line that ends short, after pixels_taken
+    // pixels of the window. An edge with pix_fval low carries no pixel, whatever
+    // pix_lval does. The window begins with its first pixel, so a frame that ends
+    // before it gives no window and changes nothing, not even STATUS[6].
+    function void end_window_early(input bit [11:0] raw [64][256], input int pixels_taken);
+      int rows_done;
+      if (pixels_taken <= 0) return;
+      width = window_width();
+      height = window_height();
+      rows_done = pixels_taken / width;
+      if (rows_done > 0)
+        abort_window_with_pixels(raw, rows_done);
+      else
+        discard_window(0, 1'b0);
+      perf_pixels += pixels_taken - width * rows_done;
+    endfunction
+
     protected function void discard_window(int rows_done, bit keep_written);
       status[6] = 1'b1;
       perf_pixels += width * ((rows_done < height) ? rows_done : height);

@@ -194,7 +194,9 @@ module pix_port
   logic is_eol;
   logic is_last_row;
 
-  assign in_frame = frame_active || frame_start;
+  // An edge with pix_fval low carries no pixel, even with pix_lval high, so the
+  // frame has ended there and a window that was open is abandoned.
+  assign in_frame = (pad_fval && frame_active) || frame_start;
   assign in_window = in_frame && pad_lval
                   && (row_count >= {1'b0, use_row_first}) && (row_count <= use_row_last)
                   && (col_count >= {1'b0, use_col_first}) && (col_count <= use_col_last);

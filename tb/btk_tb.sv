@@ -10,6 +10,8 @@ module btk_tb;
   localparam real RESET_LOW_NS = 200.0;
   localparam real RESET_TO_SPI_NS = 80.0;
   localparam real CS_HIGH_NS = 40.0;
+  localparam real CS_SETUP_NS = 10.0;
+  localparam real CS_HOLD_NS = 5.0;
   localparam real WRITE_TO_FRAME_NS = 500.0;
   localparam real WRITE_EFFECT_NS = 210.0;
   localparam real SPI_HALF_NS = 20.0;
@@ -942,6 +944,10 @@ module btk_tb;
     int past_address;
     int ahead_address;
 
+    // every frame of this run at the least spi_cs_n setup and hold
+    u_spi.lead_ns = CS_SETUP_NS;
+    u_spi.lag_ns = CS_HOLD_NS;
+
     // first frame after reset
     start_chip();
     reg_write(REG_GATE, 32'h0000_1234);
@@ -1135,7 +1141,7 @@ module btk_tb;
                      model.read_record(0), model.read_record(1)));
     spi_check(SPACE_RECORDS, 6144 + 8, 8);
 
-    // spi_cs_n rises half a clock after the last edge of each write
+    // single-word writes back to back, spi_cs_n rising at the least hold
     for (int i = 0; i < 4; i++) begin
       words.delete();
       words.push_back(32'h0000_0F00 + i);
@@ -1215,8 +1221,24 @@ module btk_tb;
     u_sensor.short_length = 1 + 5;
     send_ignored_frame();
     u_sensor.short_line = -1;
-    model.abort_window_with_pixels(scn.px, 6);
+    model.end_window_early(scn.px, 6 * 8 + 5);
     check_perf_pixels(6 * 8 + 5);
+    check_and_clear_status();
+
+    // pix_fval falls while pix_lval stays high, so that edge carries no pixel.
+    // At the window's first pixel the frame ends before the window begins: no
+    // pixel, no abort. At window pixel 19 the window is aborted after 19 pixels.
+    few_spots(120, 2, 2);
+    u_sensor.cut_pixel = 0;
+    send_ignored_frame();
+    model.end_window_early(scn.px, 0);
+    check_perf_pixels(0);
+    check_and_clear_status();
+    u_sensor.cut_pixel = 2 * 8 + 3;
+    send_ignored_frame();
+    u_sensor.cut_pixel = -1;
+    model.end_window_early(scn.px, 2 * 8 + 3);
+    check_perf_pixels(2 * 8 + 3);
     check_and_clear_status();
     for (int w = 0; w < 2; w++) begin
       scn.fill(120, 3);

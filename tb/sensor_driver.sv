@@ -18,6 +18,8 @@ module sensor_driver
   int bottom_margin = 1;
   int short_line = -1;
   int short_length = 0;
+  int cut_pixel = -1;
+  int cut_tail = 3;
   real launch_ns = 2.0;
 
   // progress, read by the bench
@@ -67,7 +69,9 @@ module sensor_driver
   // One frame with the window at (col0, row0). Lines outside the window and
   // pixels beside it carry noise. A frame of line_count lines shorter than
   // the window leaves the window unfinished, and so does a short_line of
-  // short_length pixels. One process sends every frame.
+  // short_length pixels. With cut_pixel set, fval falls at that window pixel
+  // (raster order) while lval stays high for cut_tail more edges, so the edge
+  // carries no pixel and the frame ends there. One process sends every frame.
   bit frame_request = 1'b0;
   scene image;
   int col0;
@@ -105,6 +109,11 @@ module sensor_driver
       window_row = (line >= row0 && line < row0 + height) ? line - row0 : -1;
       lval = 1'b1;
       for (int col = 0; col < line_length; col++) begin
+        if (window_row >= 0 && col >= col0 && col < col0 + width
+            && window_row * width + col - col0 == cut_pixel) begin
+          cut_frame(image.px[window_row][col - col0]);
+          return;
+        end
         if (window_row >= 0 && col >= col0 && col < col0 + width) begin
           data = image.px[window_row][col - col0];
           if (window_row == height - 1 && col - col0 == width - 1)
@@ -121,6 +130,16 @@ module sensor_driver
     end
     window_row = -1;
     fval = 1'b0;
+    idle(frame_gap);
+  endtask
+
+  task automatic cut_frame(input bit [11:0] value);
+    fval = 1'b0;
+    data = value;
+    next_cycle();
+    idle(cut_tail);
+    lval = 1'b0;
+    window_row = -1;
     idle(frame_gap);
   endtask
 
