@@ -68,7 +68,7 @@ module bist_seq #(
   logic sequencer_load;
   logic sequencer_clk;
 
-  assign sequencer_load = start || bist_clear || (state != STATE_IDLE) || !rst_n;
+  assign sequencer_load = start || (state != STATE_IDLE) || !rst_n;
 
   btk_clkgate u_gate_sequencer (
     .clk         (clk),
@@ -90,16 +90,15 @@ module bist_seq #(
     end else begin
       bist_clear <= 1'b0;
       case (state)
+        // the gate opens in idle only on start
         STATE_IDLE: begin
-          if (start) begin
-            state <= STATE_MARCH;
-            element <= 3'd0;
-            second_op <= 1'b0;
-            bist_addr <= '0;
-            bist_en <= 1'b1;
-            bist_clear <= 1'b1;
-            bist_done <= 1'b0;
-          end
+          state <= STATE_MARCH;
+          element <= 3'd0;
+          second_op <= 1'b0;
+          bist_addr <= '0;
+          bist_en <= 1'b1;
+          bist_clear <= 1'b1;
+          bist_done <= 1'b0;
         end
         STATE_MARCH: begin
           if (two_ops) begin

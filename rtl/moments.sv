@@ -283,11 +283,13 @@ module moments
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spi_state <= SPI_IDLE;
+      rec_rdata <= '0;
       spi_word <= '0;
     end else begin
       case (spi_state)
         SPI_IDLE: begin
           if (rec_req & rec_write) begin
+            rec_rdata <= '0;
             spi_state <= SPI_ACK;
           end else if (spi_read) begin
             spi_word <= rec_addr[2:0];
@@ -295,6 +297,7 @@ module moments
           end
         end
         SPI_DATA: begin
+          rec_rdata <= moment_dout[32*spi_word +: 32];
           spi_state <= SPI_ACK;
         end
         SPI_ACK: begin
@@ -308,31 +311,6 @@ module moments
   end
 
   assign rec_ack = spi_state == SPI_ACK;
-
-  // record read data, cleared for a write
-  // Reset opens the gate too: a reset that is low from power-up has no falling
-  // edge in simulation, so these flops would only clear on a clock edge.
-  logic record_data_load;
-  logic record_data_clk;
-
-  assign record_data_load = (spi_state == SPI_DATA) | ((spi_state == SPI_IDLE) & rec_req & rec_write) | !rst_n;
-
-  btk_clkgate u_gate_record_data (
-    .clk         (clk),
-    .enable      (record_data_load),
-    .test_enable (scan_en),
-    .gclk        (record_data_clk)
-  );
-
-  always_ff @(posedge record_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_rdata <= '0;
-    end else if (spi_state == SPI_DATA) begin
-      rec_rdata <= moment_dout[32*spi_word +: 32];
-    end else begin
-      rec_rdata <= '0;
-    end
-  end
 
   // port arbitration
   logic [3:0] spi_bank;

@@ -213,14 +213,15 @@ module spi_slave (
     .gclk        (bus_word_clk)
   );
 
-  // The loads repeat the gate's condition in full. Without it, synthesis builds
-  // the choice in front of these crossing words from gates, which can glitch.
+  // The write arm keeps the whole load condition. With write_posted alone,
+  // synthesis builds the choice in front of these crossing words from gates,
+  // which can glitch.
   always_ff @(posedge bus_word_clk) begin
     if (!bus_req && write_posted) begin
       bus_space <= write_space;
       bus_addr <= write_addr;
       bus_wdata <= write_data;
-    end else if (!bus_req && read_posted) begin
+    end else begin
       bus_space <= read_space;
       bus_addr <= read_addr;
     end

@@ -228,7 +228,8 @@ module track_assoc #(
       start_pending <= 1'b0;
     end else if (start) begin
       start_pending <= 1'b1;
-    end else if (settle) begin
+    end else begin
+      // settle, the last load that opens the gate
       start_pending <= 1'b0;
       if (start_pending) begin
         active <= 1'b1;
