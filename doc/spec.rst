@@ -26,7 +26,8 @@ The RTL is frozen at commit 2f8b8c7, the last change that a report called for
 (the BIST collars' byte flags, after sign-off setup on the first routed
 layout). From then on an RTL change needs a reason from a report, a review or
 a failing test, and the commit that makes it names that reason. Two changes
-followed: the functional clock gates below the group gates (commit b924c93),
+followed: the functional clock gates below the group gates (commits b924c93 and
+9adc7bb),
 which the requirements' clock gating called for, and the frame end at a
 window's first pixel (commit edbb3a9), which a surviving mutant showed the
 specification had left open.
