@@ -34,10 +34,22 @@ proc extract_for_timing {rules} {
   extract_parasitics -for_timing -exact
 }
 
-# setup, hold and limit repair on the detailed route, extracted again in rounds
+# The same extraction, also written as SPEF for the corner copies. The timer
+# keeps this nominal result on every net that a copy leaves out, and repairs
+# price the nets that they change from the same rules.
+proc extract_to_spef {rules spef} {
+  extract_for_timing $rules
+  write_spef $spef
+}
+
+# Setup and hold repair on the detailed route, extracted again in rounds.
+# Slew and load are left to the sign-off ECO (-skip_design): with the kit
+# flow's Liberty, the design repair inside these rounds stopped the run on
+# the layout of signoff-2 with LPN-0009 (index out of bounds in
+# buf/sites.rs), where the ECO's own repair_design ran clean.
 proc repair_routed {hold_margin setup_margin} {
   repair_routed_timing -hold_margin $hold_margin -setup_margin $setup_margin \
-    -extract_args {-exact} -repair_args {-skip_buffering}
+    -extract_args {-exact} -repair_args {-skip_buffering} -skip_design
 }
 
 # router markers left after the last round, and open or dangling wires
