@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/route_layers.tcl
+source flow/extract.tcl
 
 # The router's check of the repaired global route must pass.
 if {![routable ""]} {
@@ -21,23 +22,31 @@ set time_limit $::env(ROUTE_TIME_LIMIT)
 detailed_route -output_drc $::env(OUT_DRC) -droute_time_limit $time_limit -verbose 1
 puts "route: [detailed_route_num_drvs] router violations after the first route"
 
-# Setup, hold, slew and load on extracted wires. The repair routes its
-# changes and extracts again in rounds, and keeps only the rounds that gain.
+# Setup and hold on extracted wires. The repair routes its changes and
+# extracts again in rounds, and keeps only the rounds that gain. Slew and
+# load are repaired in the sign-off ECO, because the design repair inside
+# these rounds stopped the run on the layout of signoff-2.
 # Its new buffers for setup are left out, because placing them stopped the
 # router on an index error in some runs.
 #
-# Sign-off extracts the slow corner at maximum RC, and on the first routed
-# layout it read setup 0.26 ns below this extraction, so the repair aims
-# for a margin beyond that.
-set hold_margin 0.1
-set setup_margin 0.3
-extract_for_timing $platform/rcx_patterns.rules
+# The repair extracts at nominal RC in its rounds, with the kit's rules and
+# cut resistances. Endpoint by endpoint on the routed layout of signoff-2,
+# sign-off read setup up to 0.35 ns below this extraction where it was under
+# 0.3 ns, and hold at most 0.014 ns below where it was under 0.15 ns. The
+# scan inputs are left out of the hold figure: their pad nets are loaded
+# here and not at sign-off, which moves their hold by up to 0.38 ns, and the
+# sign-off ECO repairs them on the corner extraction.
+set hold_margin 0.05
+set setup_margin 0.35
+use_cut_resistance
+extract_for_timing $rc_rules
 puts "route: extracted, before repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 repair_routed $hold_margin $setup_margin
-puts "route: extracted, after repair"
+extract_corners
+puts "route: extracted at the corners, after repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

@@ -9,7 +9,8 @@ switch $::env(PARASITICS) {
   placement { estimate_parasitics -placement }
   global_routing { estimate_parasitics -global_routing }
   extraction {
-    extract_for_timing $platform/rcx_patterns.rules
+    source flow/extract.tcl
+    extract_corners
   }
   default { error "timing: no parasitics of kind $::env(PARASITICS)" }
 }

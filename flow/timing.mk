@@ -1,0 +1,11 @@
+# Corner extraction of the routed stages, and hold buffers by path class
+
+# stages and reports that read the extraction at sign-off's corners
+$(ROUTE).sha256 $(ECO).sha256: flow/extract.tcl
+$(foreach stage,$(ROUTE) $(ECO),$(foreach mode,$(MODES),$(stage).$(mode).timing)): flow/extract.tcl
+
+# hold buffers of a saved stage (CHECK_STAGE) by path class and mode
+.PHONY: hold-report
+hold-report: $(CHECK_STAGE).odb flow/hold_report.tcl flow/extract.tcl flow/modes.tcl $(FLOW_SETUP) $(CONSTRAINTS)
+	IN_DB=$< $(LAYOUT_RUN) flow/hold_report.tcl > $(CHECK_STAGE).hold.log 2>&1 || { grep -E '^(hold:|Error)' $(CHECK_STAGE).hold.log; exit 1; }
+	grep '^hold:' $(CHECK_STAGE).hold.log
