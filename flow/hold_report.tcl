@@ -73,6 +73,7 @@ foreach mode $modes {
         puts $line
       } elseif {![regexp {^(|-+|min_delay/hold group .*|\s*Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|No paths found\.)$} [string trim $line]]} {
         close $input
+        file delete $report_file
         fail "unread line in the hold report of $scene: $line"
       }
     }
