@@ -249,6 +249,9 @@ doc/img/layout.png: $(ECO).def flow/picture.tcl
 # static IR drop in shift against the workload's
 include flow/ir.mk
 
+# corner extraction of the routed stages, and hold buffers by class
+include flow/timing.mk
+
 # current at each core supply pad, from the sign-off IR run
 include flow/supply.mk
 
@@ -266,6 +269,7 @@ signoff: $(GDS) $(FINAL).def views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) check-clock CHECK_STAGE=$(FINAL) || failed="$$failed clock"; \
 	$(MAKE) check-area CHECK_STAGE=$(FINAL) || failed="$$failed area"; \
+	$(MAKE) hold-report CHECK_STAGE=$(FINAL) || failed="$$failed hold"; \
 	$(MAKE) check-layers CHECK_STAGE=$(FINAL) || failed="$$failed layers"; \
 	$(MAKE) scan SCAN_NETLIST=$(FINAL) || failed="$$failed scan"; \
 	$(MAKE) bist-sim SIM_NETLIST=$(FINAL) || failed="$$failed bist"; \

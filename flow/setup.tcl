@@ -8,12 +8,14 @@ set_thread_count $::env(THREADS)
 source $::env(PNR_HOOKS)
 
 # Corners: slow for setup, fast for hold. Sign-off times the standard
-# cells and the SRAMs with the kit flow's Liberty where that has a view, and
-# the kit's otherwise; the two revisions of the cells' Liberty differed by
-# 0.11 ns on one SRAM input path, so the flow reads the same files.
+# cells with the kit flow's Liberty, whose revision differed from the kit's
+# by 0.11 ns on one SRAM input path, so the flow reads the same file. The kit
+# flow's SRAM views give their outputs a load limit of 6.4e-14 in pF, which
+# the repairs read as none at all, so the SRAMs keep the kit's views, whose
+# tables are the same.
 proc liberty_of {name} {
   set flow_view $::platform/lib/$name.lib
-  if {[file exists $flow_view]} {
+  if {[file exists $flow_view] && ![string match RM_* $name]} {
     return $flow_view
   }
   foreach folder {sg13g2_stdcell sg13g2_io sg13g2_sram} {
