@@ -1,7 +1,9 @@
 # Host SPI port, mode 0, against spi_sck at its pin
 
-set_input_delay -clock spi_sck -max 14.0 [get_ports spi_mosi]
-set_input_delay -clock spi_sck -min 0.0 [get_ports spi_mosi]
+# The host changes spi_mosi after the falling edge and the chip samples it on
+# the next rising one.
+set_input_delay -clock spi_sck -clock_fall -max 14.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sck -clock_fall -min 0.0 [get_ports spi_mosi]
 set_output_delay -clock spi_sck -max 14.0 [get_ports spi_miso]
 set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 

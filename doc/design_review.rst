@@ -155,12 +155,12 @@ row changes as its test or run lands.
      - ``+test=background`` (level step, zero table)
      - passes
    * - S2
-     - At 25 MHz, ``spi_cs_n`` rises 20 ns after the last edge of a write and
+     - At 25 MHz, ``spi_cs_n`` rises soon after the last edge of a write and
        resets the data before the core has taken them.
      - serious
      - The request, address and data are held in flops that only the chip reset
        clears. The frame timing is stated.
-     - ``+test=spi`` (``spi_cs_n`` right after the last edge)
+     - ``+test=spi`` (``spi_cs_n`` 5 ns after the last edge)
      - passes
    * - S3
      - A record read during pass 1 of a 128-label window waits over 100 cycles

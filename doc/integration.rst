@@ -407,10 +407,6 @@ the pixel port and a clock-to-output arc on the report port.
 Open and unchecked
 ==================
 
-* The constraints time ``spi_mosi`` from the rising edge of ``spi_sck``, while
-  the interface specification lets the host change it up to 14 ns after the
-  falling edge. Timed by hand with the specification's budget on the layout of
-  signoff-1, the setup slack is 1.61 ns at the slow corner.
 * The timing models cover the functional mode only. The model writer leaves out
   exceptions with ``-to`` (the bound and the hold exception on ``irq``,
   ``bist_done`` and ``bist_fail``, and the false path from ``spi_cs_n`` to

@@ -1180,6 +1180,10 @@ Port budgets
      - Launched on the rising edge after the master's sample, so the path from
        the clock pin has 26 ns (about 9 ns used). Its least clock-to-pin delay
        at the fast corner, about 2 ns, is the master's hold.
-   * - ``spi_mosi``, ``spi_cs_n``
+   * - ``spi_mosi``
      - 14 ns of 40 ns after the falling edge of ``spi_sck``
      - 6 ns to the sampling edge, plus the SPI tree's insertion.
+   * - ``spi_cs_n``
+     - 10 ns of setup to the first rising edge of ``spi_sck``, 5 ns of hold
+     - Bounded to 10 ns from the pin to the frame logic's reset pins with
+       their recovery time, since its fall releases that reset directly.
