@@ -353,6 +353,133 @@ report_cts
 global_connect
 detailed_placement
 
+# Falling-edge sinks higher in their branches
+#
+# The clk pad's falling delay is about 0.6 ns longer than its rising one at
+# the slow corner. The tree builder balances rising arrivals, so the lockup
+# latches, which the falling edge opens, and the report flops behind their
+# inverter came 0.4 to 0.6 ns after the other registers and set the core clock
+# skew. Each of those clock inputs moves up its branch to the net whose falling
+# arrival, with what lies between that input and its registers, comes nearest
+# the mean rising arrival of the registers.
+#
+# A latch is then placed beside that net's driver: left where it was, its wire
+# loaded an upper net with half a picofarad and slowed the branch below it by a
+# nanosecond. Its scan data wires grow instead, which shift at 25 MHz a group
+# can take. The report inverter stays beside its flops and the pad, and a
+# buffer beside the upper net's driver takes the long wire to it. The buffer
+# and that wire were reckoned at 0.25 ns.
+set branch_buffer_delay 0.25
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc clock_pin_arrival {iterm edge} {
+  return [get_property [pin_of $iterm] arrival_max_$edge]
+}
+
+proc distance_um {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {double(abs($ax - $bx) + abs($ay - $by)) / $::dbu}]
+}
+
+# net up the branch above the clock input, its driver within reach, whose
+# falling arrival plus the delay below the input lies nearest the target
+proc lift_clock_input {input below target reach} {
+  set net [$input getNet]
+  set driver_iterm [driver $net]
+  if {$driver_iterm eq ""} {
+    error "cts: the clock of [[$input getInst] getName] has no driver"
+  }
+  set best_net $net
+  set best_error [expr {abs([clock_pin_arrival $driver_iterm fall] - $::fall_offset + $below - $target)}]
+  while {1} {
+    set buffer [$driver_iterm getInst]
+    if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      break
+    }
+    set net [[$buffer findITerm A] getNet]
+    set driver_iterm [driver $net]
+    if {$driver_iterm eq ""} {
+      break
+    }
+    if {[distance_um [$driver_iterm getInst] [$input getInst]] > $reach} {
+      continue
+    }
+    set error [expr {abs([clock_pin_arrival $driver_iterm fall] - $::fall_offset + $below - $target)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best_net $net
+    }
+  }
+  if {$best_net ne [$input getNet]} {
+    $input disconnect
+    $input connect $best_net
+  }
+  return [list $best_net $best_error]
+}
+
+# Arrivals in the functional mode alone, since the shift clocks' edges lie
+# at their phases
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set clock_port [get_ports clk]
+set fall_offset [expr {[get_property $clock_port arrival_max_fall] - [get_property $clock_port arrival_max_rise]}]
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+  set arrival_sum [expr {$arrival_sum + [get_property $pin arrival_max_rise]}]
+  incr arrival_count
+}
+if {$arrival_count == 0} {
+  error "cts: no rising-edge registers on clk"
+}
+set target [expr {$arrival_sum / $arrival_count}]
+puts [format "cts: mean rising arrival %.3f ns over %d registers" $target $arrival_count]
+
+set latches_moved 0
+foreach inst [$block getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  set gate_pin [$inst findITerm GATE_N]
+  if {$gate_pin eq "NULL"} {
+    continue
+  }
+  set old_net [$gate_pin getNet]
+  lassign [lift_clock_input $gate_pin 0.0 $target Inf] net error
+  if {$net ne $old_net} {
+    lassign [centre [[driver $net] getInst]] x y
+    move_to $inst [expr {$x + 5 * $dbu}] $y
+    incr latches_moved
+  }
+  puts [format "cts: %s on %s, %.3f ns from the mean" [$inst getName] [$net getName] $error]
+}
+puts "cts: $latches_moved lockup latches moved up their branches"
+
+set report_flop_pin [lindex [$report_inverter getITerms] 0]
+foreach iterm [[[$report_inverter findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set report_flop_pin $iterm
+  }
+}
+set inverter_input [$report_inverter findITerm A]
+set old_net [$inverter_input getNet]
+set below [expr {[clock_pin_arrival $report_flop_pin rise] - [clock_pin_arrival $inverter_input fall] + $branch_buffer_delay}]
+lassign [lift_clock_input $inverter_input $below $target Inf] net error
+if {$net ne $old_net} {
+  set location [lmap value [centre [[driver $net] getInst]] {expr {double($value) / $dbu + 5.0}}]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [pin_of $inverter_input] -location $location \
+    -buffer_name report_clock_branch -net_name report_clock_branch
+  estimate_parasitics -placement
+}
+puts [format "cts: report inverter on %s, its flops at %.3f ns against the mean %.3f" [$net getName] \
+  [expr {[clock_pin_arrival $report_flop_pin rise] - $fall_offset}] $target]
+detailed_placement
+check_placement
+
 # Propagated clocks and the port budgets that follow them, in every mode
 source flow/modes.tcl
 estimate_parasitics -placement

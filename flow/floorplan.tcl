@@ -6,10 +6,11 @@ read_sdc $::env(SDC)
 
 # The core is sized for 53% utilization by the cells and macros of the
 # routed layout. Scan flops, the clock tree, design repair and hold buffers
-# grow the synthesized cell area by a third (1.33 times from synthesis to the
-# sign-off ECO in the run signoff-2). Pads are counted in neither.
+# grow the synthesized cell area by about a quarter (1.27 times from
+# synthesis to the sign-off ECO in the run route-3, with the clock gates).
+# Pads are counted in neither.
 set utilization 0.53
-set cell_growth 1.33
+set cell_growth 1.27
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
