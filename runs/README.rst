@@ -139,3 +139,14 @@ only shows that no repair has run yet.
      - n/a
      - n/a
      - clock-skew-1.rst
+   * - route-3
+     - 6b5267c to feb802e (runs A to F)
+     - sign-off ECO and fill, gated netlist, lockup latches and report
+       inverter lifted in their branches (run F)
+     - +0.433 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 1 congested edge in the first route, none after repair
+     - 0 router violations
+     - 1.07 (52.9% utilization)
+     - route-3.rst
