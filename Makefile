@@ -243,8 +243,9 @@ FINAL := $(FILL)
 
 # the picture of the routed layout before fill in the README, committed
 layout-picture: doc/img/layout.png
-doc/img/layout.png: $(ECO).def flow/picture.tcl
-	IN_DEF=$< OUT_IMAGE=$@ RESOLUTION=3.5 MACROS="$(MACROS)" $(VIEW_RUN) flow/picture.tcl > $(OUT)/layout_picture.log 2>&1 || { tail -20 $(OUT)/layout_picture.log; exit 1; }
+doc/img/layout.png: $(GDS) flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py --gds $< --layers $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyp \
+	  --out $@ --size 640 > $(OUT)/layout_picture.log 2>&1 || { tail -20 $(OUT)/layout_picture.log; exit 1; }
 
 # static IR drop in shift against the workload's
 include flow/ir.mk
