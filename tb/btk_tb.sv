@@ -679,14 +679,18 @@ module btk_tb;
     reset_release(keep_memories);
   endtask
 
+  task automatic set_window_size(input int width, input int height);
+    win_width = width;
+    win_height = height;
+    reg_write(REG_WIN_SIZE, {21'd0, 3'(height / 8 - 1), 3'b000, 5'(width / 8 - 1)});
+  endtask
+
   task automatic set_window(input int col, input int row, input int width, input int height);
     win_col = col;
     win_row = row;
-    win_width = width;
-    win_height = height;
     reg_write(REG_WIN_COL, col);
     reg_write(REG_WIN_ROW, row);
-    reg_write(REG_WIN_SIZE, {21'd0, 3'(height / 8 - 1), 3'b000, 5'(width / 8 - 1)});
+    set_window_size(width, height);
   endtask
 
   task automatic start_chip();
@@ -1383,6 +1387,7 @@ module btk_tb;
   endfunction
 
   task automatic test_tracks();
+    bit [31:0] words [$];
     int rows [$];
     int cols [$];
     start_chip();
@@ -1436,25 +1441,50 @@ module btk_tb;
     drain_reports();
     check_last_records();
 
-    // TRACK_CLEAR between windows
+    // TRACK_CLEAR between windows, seven beacons for four new tracks
+    set_window(2, 1, 64, 8);
+    rows.delete();
+    cols.delete();
+    for (int i = 0; i < 7; i++) begin
+      rows.push_back(3);
+      cols.push_back(8 + 8 * i);
+    end
+    beacons(rows, cols);
     reg_write(REG_CTRL, 32'h11);
     send_window();
     drain_reports();
 
-    // misses stop at 15, so with MAX_MISSES at 15 the tracks coast on
-    reg_write(REG_MAX_MISSES, 15);
-    set_window(2, 1, 64, 8);
+    // One fast beacon, with GATE at 64 pixels and ALPHA and BETA at 255, gives
+    // its track a velocity that carries it past 65535 in x and then in y while
+    // it coasts, so the report clamps both. Misses stop at 15, so with
+    // MAX_MISSES at 15 every track coasts on.
+    words = '{32'd64 * 256, 32'd255, 32'd255, 32'd15};
+    spi_write(SPACE_REGS, REG_GATE, words);
+    set_window_size(64, 24);
     u_sensor.frame_gap = 40;
+    rows = '{21};
+    cols = '{60};
+    beacons(rows, cols);
+    send_window();
+    set_window_size(64, 8);
     rows.delete();
     cols.delete();
-    for (int w = 0; w < 17; w++) begin
+    for (int w = 1; w < 16; w++) begin
       beacons(rows, cols);
       send_window();
-      if (w == 14)
+      if (w == 15)
         for (int t = 0; t < N_TRACKS; t++)
           if (!model.track_active[t] || model.track_misses[t] != 15)
             fail($sformatf("track %0d in the model: active %b, %0d misses", t, model.track_active[t],
                            model.track_misses[t]));
+    end
+    begin
+      bit clamped;
+      clamped = 1'b0;
+      for (int t = 0; t < N_TRACKS; t++)
+        clamped |= model.track_x[t] > 65535 && model.track_y[t] > 65535;
+      if (!clamped)
+        fail("no coasting track passed 65535 in both x and y");
     end
     drain_reports();
     u_sensor.frame_gap = WINDOW_GAP_CYCLES;
