@@ -638,8 +638,11 @@ Test pins
 =========
 
 ``test_mode`` and ``scan_en`` select the mode: func (0, 0), shift (1, 1) and
-capture (1, 0). ``test_mode`` is set at least 10 cycles before the first shift
-and kept static. In test mode the resets come straight from ``rst_n``.
+capture (1, 0). ``scan_en`` must be low whenever ``test_mode`` is low, because on
+its own it disables every SRAM and switches the scan flops to their scan inputs,
+so the chip has no defined behaviour with (0, 1). ``test_mode`` is set at least
+10 cycles before the first shift and kept static. In test mode the resets come
+straight from ``rst_n``.
 
 In shift, the first rising edge of ``clk`` after ``scan_en`` rises is phase 0,
 and the phases repeat 0, 1, 2, 3. Group g shifts on the edge of phase g, and a
