@@ -253,6 +253,9 @@ include flow/ir.mk
 # corner extraction of the routed stages, and hold buffers by class
 include flow/timing.mk
 
+# proofs of the mutant survivors that no bench run can catch
+include flow/formal.mk
+
 # current at each core supply pad, from the sign-off IR run
 include flow/supply.mk
 
