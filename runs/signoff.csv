@@ -1,17 +1,17 @@
 name,figure,value
 serles_btk,bench_pixels_per_kcycle,1000
 serles_btk,bench_report_latency_cycles,177
-serles_btk,cell_area_um2,1.1652e+06
-serles_btk,core_area_um2,4.73846e+06
-serles_btk,die_area_um2,8.1796e+06
-serles_btk,excepted_endpoints,9862
+serles_btk,cell_area_um2,1.06735e+06
+serles_btk,core_area_um2,5.10389e+06
+serles_btk,die_area_um2,8.6436e+06
+serles_btk,excepted_endpoints,10054
 serles_btk,exceptions,31
-serles_btk,hold_slack_ns,0.004619
+serles_btk,hold_slack_ns,0.084066
 serles_btk,max_delays_ns,10
 serles_btk,multicycles,3
 serles_btk,period_ns,10
-serles_btk,power_mw,63.2483
-serles_btk,setup_slack_ns,0.023212
-serles_btk,synth_cells,56539
-serles_btk,timed_endpoints,82427
-serles_btk,wire_length_um,5.22077e+06
+serles_btk,power_mw,36.2558
+serles_btk,setup_slack_ns,0.433002
+serles_btk,synth_cells,52908
+serles_btk,timed_endpoints,82700
+serles_btk,wire_length_um,4.41064e+06
