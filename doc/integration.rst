@@ -2,7 +2,7 @@
 Serles-BTK integration notes
 =============================
 
-Serles-BTK is a beacon tracker in a 2,860 um square die of IHP SG13G2 with 70
+Serles-BTK is a beacon tracker in a 2,940 um square die of IHP SG13G2 with 70
 pads. It takes pixels from the acquisition sensor on a forwarded pixel clock,
 is controlled by a host over SPI, and sends one report of the beacon tracks per
 window on a 16-bit port with a forwarded clock. These notes collect what a
@@ -153,32 +153,44 @@ tables at 5 pF.
      - Levels. ``irq`` and the BIST pins are read as levels by the host.
 
 Data and clock of the report port leave through the same kind of pad
-(sg13g2_IOPadOut16mA) on one short clock branch, so their pad delays track. The
+(sg13g2_IOPadOut16mA), and their flops sit beside the ``rpt_clk`` pad, so their
+pad delays track. The
 board should route ``rpt_data``, ``rpt_valid`` and ``rpt_clk`` with matched
 lengths to keep that. ``spi_miso`` is driven only while ``spi_cs_n`` is low.
 
-.. list-table:: Port figures (to be filled from the final run)
+Sign-off times every port against these budgets with the 5% derates at each
+corner. The slack that is left over the budget, in the release run signoff-3
+on the final layout, is the margin the board may spend on skew between its
+traces and the chip's pins:
+
+.. list-table:: Slack over the budgets at the pins (signoff-3, func)
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Figure
+   * - Check
      - Slow corner
      - Fast corner
-   * - setup of the pixel inputs at the pins, to ``pix_clk``
-     - (final run)
-     - (final run)
-   * - hold of the pixel inputs at the pins, to ``pix_clk``
-     - (final run)
-     - (final run)
-   * - ``rpt_data`` valid before the ``rpt_clk`` edge, into 5 pF
-     - (final run)
-     - (final run)
-   * - ``rpt_data`` held after the ``rpt_clk`` edge, into 5 pF
-     - (final run)
-     - (final run)
-   * - ``spi_miso`` after the launching ``spi_sck`` edge, into 5 pF
-     - (final run)
-     - (final run)
+   * - setup of ``pix_data``, ``pix_fval``, ``pix_lval`` to ``pix_clk``
+     - 4.64 ns
+     - 6.20 ns
+   * - hold of the same inputs
+     - 0.65 ns
+     - 0.26 ns
+   * - setup of ``rpt_data`` and ``rpt_valid`` at ``rpt_clk``, into 5 pF
+     - 4.54 ns
+     - 5.29 ns
+   * - hold of ``rpt_data`` and ``rpt_valid``, into 5 pF
+     - 4.18 ns
+     - 4.43 ns
+   * - setup of ``spi_mosi`` to the rising ``spi_sck`` edge
+     - 5.14 ns
+     - 5.52 ns
+   * - setup of ``spi_miso`` at the host, into 5 pF
+     - 18.87 ns
+     - 22.90 ns
+   * - hold of ``spi_miso`` at the host, into 5 pF
+     - 5.84 ns
+     - 2.14 ns
 
 ``make views-check`` prints the setup of ``pix_data[0]`` and the delay from
 the falling ``clk`` edge to ``rpt_data[0]`` at every corner from the timing
@@ -272,22 +284,22 @@ bit of their own, so a chain's length is its flop count.
    * - 0
      - ``scan_in[0]``
      - ``scan_out[0]``
-     - (final run)
+     - 2,160
    * - 1
      - ``scan_in[1]``
      - ``scan_out[1]``
-     - (final run)
+     - 2,160
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - (final run)
+     - 2,159
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
-     - (final run)
+     - 2,159
 
-On the layout of run signoff-1 the chains held 2,160, 2,160, 2,159 and 2,159
-flops. Their lengths differ by four flops at most.
+A chain holds 610 flops of G3, 147 of G2, 509 or 510 of G1 and 892 or 893 of
+G0, so the longest chain is 2,160 flops.
 
 Shift
 -----

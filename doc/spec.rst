@@ -850,30 +850,42 @@ flops.
 Floorplan and clocking
 ======================
 
-The data flow runs from the south-west corner, where the sensor and both clock
-pads are, east to the report pads::
+The core is 2,258 um square in a 2,940 um die. The data flow runs from the
+south-west corner, where the sensor and both clock pads are, east to the
+report pads::
 
             north pads: SPI, reset, irq, test, BIST
-  +-----------+------------------------------------------+
-  | map3  R0  | SPI, registers, BIST sequencer   (G3)    |
-  |  channel  |                                          |
-  | map2  MX  |     track unit, divider          (G2,G3) |  east pads:
-  |-----------|                                          |  report port,
-  | map1  R0  | labeler RAM    moment SRAMs in two       |  rpt_clk in
-  |  channel  |   (G1)         facing pairs    (G1)      |  the middle
-  | map0  MX  | line buffer   bg table         (G0)      |
+  +-----------+---------------------------+--------------+
+  | map3   R0 |                           |              |
+  |  channel  |  SPI, registers, BIST     | moment3  R0  |
+  | map2   MX |  sequencer, track unit    |  channel     |
+  |           |  (G2, G3)                 | moment2  MX  |  east pads:
+  | map1   R0 |                           | moment1  R0  |  report port,
+  |  channel  |  labeler, moments,        |  channel     |  rpt_clk in
+  | map0   MX |  readout (G1)   labelrow  | moment0  MX  |  the middle
+  |           |  line buffer    bg table  (G0)           |
   +-----------+------------------------------------------+
    SW corner: clk, pix_clk, sensor pads (G0)
 
-An SRAM has all its pins on one edge (the bottom edge in R0). The maps (784 x
-336 um) form a west column of two facing pairs, each pair sharing a logic
-channel of about 130 um. The column is about 1,610 um tall. The pixel port,
-FIFO and correction sit in the lower channel next to the sensor pads. The line
-buffer (703 x 137 um) and the background table (417 x 119 um) lie along the
-south edge with their pins up, under the filter and background logic. The moment
-SRAMs (784 x 119 um) are two facing pairs in the centre with the moment and
-readout logic between them, and the track unit fills the east half up to the
-report pads. No macro is rotated by 90 degrees.
+An SRAM has all its pins on one edge (the bottom edge in R0), so each pair
+faces its pins across a channel. The maps (784 x 336 um) form a west column of
+two pairs, each sharing a logic channel of 160 um, with 40 um between the
+pairs. The pixel port, FIFO and correction sit in the lower channel next to the
+sensor pads. The line buffer (703 x 137 um) and the background table (417 x
+119 um) lie along the south edge, 60 um east of the map column, with their pins
+up under a band of 200 um for the filter and background logic, and the label
+RAM sits above that band, flush with the line buffer's east end. The moment
+SRAMs (784 x 119 um) are two pairs on the east side, each pair facing a channel
+of 210 um, with 120 um between them and the east edge of the core for the
+report logic, and 300 um above them for the SPI and register logic. The labeler,
+moment and readout logic fills the middle, between the maps and the moment
+SRAMs. No macro is rotated by 90 degrees.
+
+The channels are sized from their demand. A channel open at one end must carry
+every net that leaves it through that end, and the grid leaves about 3.7 signal
+tracks per um on Metal2 to Metal5 after the router's layer adjustment. The
+floorplan check in CI counts the nets of each channel and fails a channel that
+is too narrow for them.
 
 .. list-table:: Pads
    :header-rows: 1
@@ -905,11 +917,24 @@ balanced branch of the G3 tree. Signals route on Metal1 to Metal5. The grid is
 a core ring and a mesh on TopMetal1 and TopMetal2, with Metal5 straps across each
 macro's Metal4 supply pins tied up to TopMetal1.
 
-The clock enters at the corner and runs on a buffered Metal5 trunk with a
-double-width rule to the core centre, and from there to the four group gates
-near their regions. SRAM clock pins hang on their region's tree. The pixel and
-SPI trees are balanced to G0 and G3. In shift they pulse with their group, and
-in capture they meet the 0.6 ns skew.
+The clock enters at the corner and runs on a buffered trunk of four buf_16
+stages on Metal4 and Metal5 with a double-width rule, north along the map
+column, east through the channel beside it and on to the core centre. From
+there it reaches the four group gates, each placed at the mean place of its
+loads, and the tree builder grows a tree below each gate. The 75 functional
+clock gates hang below their group's gate, inside its scan group, and the tree
+is balanced through them. SRAM clock pins hang on their region's tree. The
+pixel and SPI trees are balanced to G0 and G3.
+
+The pad's falling delay is about 0.6 ns longer than its rising one at the slow
+corner, and the tree builder balances rising edges only. The sinks that the
+falling edge clocks (the twelve lockup latches, and the report flops behind
+their inverter) are therefore fed from higher in their branches, at the net
+whose falling arrival is nearest the mean rising arrival. On the final layout
+(signoff-3) the insertion from the pad is 2.41 to 2.79 ns at the slow corner
+and 1.07 to 1.35 ns at the fast corner, and sign-off reads 0.341 ns of skew
+over every sink of ``clk`` at the slow corner, 0.190 ns at the fast corner, in
+every mode.
 
 
 Sizes and margins
@@ -1106,21 +1131,18 @@ Die size
 --------
 
 The macros take 1.63 mm2 (four maps of 0.264 mm2, four moment SRAMs of 0.093
-mm2, the line buffer 0.096, the label RAM 0.058 and the table 0.049). The cells
-take about 0.9 mm2 after the clock tree and repair (estimate)::
+mm2, the line buffer 0.096, the label RAM 0.058 and the table 0.049).
+Synthesis gives 0.84 mm2 of cells, and scan, the clock trees, repair and the
+hold buffers of the sign-off ECO grow that 1.27 times, to 1.07 mm2 (route-3).
+The core is sized for 53% of the routed cells and macros::
 
-    core area  = (1.63 + 0.9) / 0.53 = 4.78 mm2     core side about 2,190 um
-    die side   = core + 2 x 337 um = about 2,860 um, planned as 2,900 um
+    core area  = (0.84 x 1.27 + 1.63) / 0.53 = 5.10 mm2     core side 2,258 um
+    die side   = core + 2 x 341 um = 2,940 um                die 8.64 mm2
 
-The 337 um on each side are the core ring (17 um), the pad cells (180 um), the
-bond pads (70 um) and the seal ring with its offset (70 um). An edge of 2,900 um
-between two 180 um corner cells holds (2,900 - 360) / 80 = 31 pad slots of 80
-um. The core is sized for 53% of the synthesized cells and macros, which gives
-2,176 um a side and a die of 2,860 um. Scan, the clock trees, repair and the
-hold buffers of the sign-off ECO bring the cells to 1.17 mm2 and utilization
-to 59% on the final layout. A core sized for 53% of that area did not route
-(the global route overflowed along the channels between the map column and
-the moment SRAMs), so the 59% stands as an open item.
+The 341 um on each side are the core ring, the pad cells (180 um), the bond
+pads (70 um) and the seal ring with its offset (70 um). An edge of 2,940 um
+between two 180 um corner cells holds 32 pad slots of 80 um, more than the 26
+pads of the east edge need. Utilization after the ECO is 52.9%.
 
 Clock insertion
 ---------------
@@ -1143,6 +1165,9 @@ skew, in every mode.
      - 0.8 ns
    * - total
      - 2.8 ns, 0.7 ns under the limit
+
+The final layout takes 2.79 ns at most from the pad at the slow corner, in
+every mode (``make check-clock``, signoff-3).
 
 IR drop
 -------
