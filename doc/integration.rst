@@ -159,7 +159,7 @@ board should route ``rpt_data``, ``rpt_valid`` and ``rpt_clk`` with matched
 lengths to keep that. ``spi_miso`` is driven only while ``spi_cs_n`` is low.
 
 Sign-off times every port against these budgets with the 5% derates at each
-corner. The slack that is left over the budget, in the release run signoff-3
+corner. The slack that is left over the budget, in the run signoff-3
 on the final layout, is the margin the board may spend on skew between its
 traces and the chip's pins:
 
@@ -204,7 +204,7 @@ The specification's limit is 2% static drop per rail at 1.25 times the heavier
 of two loads, a dense window at an 80 MHz pixel clock and continuous shift at
 50% toggle. At the load itself that is 1.6%, or 19.2 mV at 1.2 V.
 
-.. list-table:: Currents and drop (to be filled from the final run)
+.. list-table:: Currents and drop at the loads themselves (signoff-3)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -214,24 +214,26 @@ of two loads, a dense window at an 80 MHz pixel clock and continuous shift at
      - Shift current
      - Shift drop
    * - VDD
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
+     - 27.2 mA
+     - 3.09 mV (0.26%)
+     - 24.8 mA
+     - 2.90 mV (0.24%)
    * - VSS
-     - (final run)
-     - (final run)
-     - (final run)
-     - (final run)
-   * - IOVDD
-     - (final run)
-     - not analysed
-     - (final run)
-     - not analysed
+     - 27.2 mA
+     - 3.02 mV (0.25%)
+     - 24.8 mA
+     - 2.64 mV (0.22%)
+
+The currents are the core power without the pads over 1.2 V (32.6 mW in the
+workload, 29.7 mW in shift). At 1.25 times the loads the worst drop is 0.32%,
+against the limit of 2%. Each core supply pad carries 3.1 to 7.4 mA of the
+workload, 11.5 to 27.2% of its rail, so no pad can be left unbonded without
+moving that current to the others. The pad cells add 3.6 mW in the workload
+and 13.3 mW in shift, drawn from IOVDD, which was not analysed for drop.
 
 The workload figures are the sign-off run's, on the dense windows of the
 testbench's workload at the typical corner. The shift figures come from
-``make ir-shift``.
+``make ir-shift`` at a toggle rate of 0.502.
 
 
 Test access
@@ -427,5 +429,6 @@ Open and unchecked
   the area is the sum of the cells and macros, not the die.
 * Any rule of the kit's pad cells on the order of VDD and IOVDD at power-up
   has not been checked.
-* Port figures, currents, drops and chain lengths are to be filled from the
-  final run.
+* The IOVDD and IOVSS rails were not analysed for drop.
+* Any figure here comes from signoff-3 on the layout of commit acdf788; a new
+  layout needs them measured again.
