@@ -150,3 +150,23 @@ only shows that no repair has run yet.
      - 0 router violations
      - 1.07 (52.9% utilization)
      - route-3.rst
+   * - signoff-3
+     - acdf788
+     - make signoff from a clean checkout, SIGNOFF PASS, figures recorded
+     - +0.433 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - 1 congested edge in the first route, none after repair
+     - DRC and LVS pass
+     - 1.07 (52.9% utilization)
+     - signoff-3.rst
+   * - release-1.0
+     - d6599cc
+     - make signoff with the release bars, on the layout of signoff-3
+     - +0.433 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - as signoff-3
+     - DRC and LVS pass
+     - 1.07 (52.9% utilization)
+     - release-1.0.rst
