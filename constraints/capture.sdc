@@ -9,6 +9,7 @@ set_case_analysis 0 [get_ports scan_en]
 source $constraints/clocks_capture.sdc
 source $constraints/margins.sdc
 source $constraints/ports_board.sdc
+source $constraints/ports_reset_test.sdc
 source $constraints/ports_status.sdc
 
 set static_inputs [get_ports {pix_fval pix_lval pix_data[*] spi_cs_n spi_mosi scan_in[*]}]

@@ -13,6 +13,7 @@ source $constraints/ports_board.sdc
 source $constraints/ports_sensor.sdc
 source $constraints/ports_report.sdc
 source $constraints/ports_host.sdc
+source $constraints/ports_reset.sdc
 source $constraints/ports_status.sdc
 source $constraints/crossings.sdc
 

@@ -10,6 +10,7 @@ source $constraints/clocks_shift.sdc
 source $constraints/margins.sdc
 source $constraints/ports_board.sdc
 source $constraints/ports_scan.sdc
+source $constraints/ports_reset_test.sdc
 source $constraints/ports_status.sdc
 
 set static_inputs [get_ports {pix_fval pix_lval pix_data[*] spi_cs_n spi_mosi}]

@@ -637,12 +637,48 @@ table before the next window.
 Test pins
 =========
 
-``test_mode`` and ``scan_en`` select the mode: func (0, 0), shift (1, 1) and
-capture (1, 0). ``scan_en`` must be low whenever ``test_mode`` is low, because on
-its own it disables every SRAM and switches the scan flops to their scan inputs,
-so the chip has no defined behaviour with (0, 1). ``test_mode`` is set at least
-10 cycles before the first shift and kept static. In test mode the resets come
-straight from ``rst_n``.
+``test_mode`` and ``scan_en`` select the mode. From release 1.1 on,
+``scan_en`` is qualified with ``test_mode`` right after its pad, so it has no
+effect while ``test_mode`` is low, and a board may tie it either way or leave
+it floating. In release 1.0 ``scan_en`` acts on its own: it disables every
+SRAM and switches the scan flops to their scan inputs, so it must be low
+whenever ``test_mode`` is low.
+
+.. list-table:: Modes by release
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Release 1.0
+     - Release 1.1
+   * - 0
+     - 0
+     - func
+     - func
+   * - 0
+     - 1
+     - not allowed, no defined behaviour
+     - func
+   * - 1
+     - 1
+     - shift
+     - shift
+   * - 1
+     - 0
+     - capture
+     - capture
+
+Both pins are static within a mode, and the tester changes them only between
+modes. ``test_mode`` is set at least 10 cycles before the first shift.
+``scan_en`` reaches its last load (an SRAM's enable) up to 11.1 ns after the
+pin at the slow corner in release 1.1, and 10.9 ns in 1.0.
+
+In test mode the resets come straight from ``rst_n``, so ``rst_n`` reaches the
+reset of every flop without a synchronizer. The tester holds ``rst_n`` high
+through shift and capture. It may pulse ``rst_n`` low between patterns only
+while ``clk`` is stopped, with at least 20 ns from the last ``clk`` edge to the
+fall of ``rst_n`` and from its rise to the next ``clk`` edge.
 
 In shift, the first rising edge of ``clk`` after ``scan_en`` rises is phase 0,
 and the phases repeat 0, 1, 2, 3. Group g shifts on the edge of phase g, and a
