@@ -267,8 +267,9 @@ include flow/views.mk
 # target fails if any did.
 SIGNOFF_DIR := $(OUT)/signoff
 SIGNOFF_ARGS ?=
-.PHONY: signoff layout-picture
-signoff: $(GDS) $(FINAL).def views
+.PHONY: signoff signoff-1.0 layout-picture
+signoff: signoff-1.0 signoff-eco1
+signoff-1.0: $(GDS) $(FINAL).def views
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) check-clock CHECK_STAGE=$(FINAL) || failed="$$failed clock"; \
@@ -282,12 +283,16 @@ signoff: $(GDS) $(FINAL).def views
 	$(MAKE) pad-currents || failed="$$failed supply"; \
 	$(MAKE) pads || failed="$$failed pads"; \
 	$(MAKE) views-check || failed="$$failed views"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: sign-off run and project checks done"
+	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1.0: sign-off run and project checks done"
+
+# Release 1.1, the ECO on the 1.0 database
+include flow/eco1.mk
 
 # what continuous integration runs on every landing
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff-ci
+	$(MAKE) ci-eco1
 	$(MAKE) random-start place check equiv scan early
 
 clean:
