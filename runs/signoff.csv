@@ -5,7 +5,7 @@ serles_btk,cell_area_um2,1.06735e+06
 serles_btk,core_area_um2,5.10389e+06
 serles_btk,die_area_um2,8.6436e+06
 serles_btk,excepted_endpoints,10054
-serles_btk,exceptions,31
+serles_btk,exceptions,33
 serles_btk,hold_slack_ns,0.084066
 serles_btk,max_delays_ns,10
 serles_btk,multicycles,3
