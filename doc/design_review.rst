@@ -7,7 +7,8 @@ working concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding R1 to R13 was shown with a failing case,
 and the plan was changed. A second review of the plan found six more cases, S1
-to S6, whose fixes are part of the Serles-BTK specification. The status of each
+to S6, whose fixes are part of the Serles-BTK specification. A review of the
+1.0 hand-off found H1, which release 1.1 fixes as an ECO. The status of each
 row changes as its test or run lands.
 
 .. list-table:: Findings
@@ -195,3 +196,14 @@ row changes as its test or run lands.
        divide.
      - ``+test=tracks`` (bright pixel on the border)
      - passes
+   * - H1
+     - A board leaves ``scan_en`` floating or pulled high, or a tester raises it
+       before ``test_mode``. With ``test_mode`` low, ``scan_en`` alone disables
+       every SRAM, switches the scan flops to their scan inputs and opens the
+       clock gates' test enables, so the chip stops working without an error
+       and even starts a memory BIST.
+     - serious
+     - Release 1.1 qualifies ``scan_en`` with ``test_mode`` right after its
+       pad, as an ECO on the 1.0 layout.
+     - ``+test=scanen`` (traffic with ``scan_en`` high, then toggling)
+     - fails on 1.0, passes on 1.1

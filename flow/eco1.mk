@@ -90,9 +90,10 @@ eco1-pads: $(ECO1).def flow/pad_list.tcl flow/pad_ring.tcl
 	cmp doc/pads.rst $(ECO1_OUT)/pads.rst && echo "eco1: the pad list is unchanged"
 
 # the sign-off of the 1.1 layout, then the project's checks on it
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 signoff-eco1: $(ECO1_GDS) $(ECO1).def $(ECO1_SYNTH_DIR)/synth.v eco1-views
 	@failed=""; \
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(ECO1_OUT)/signoff || failed="$$failed sign-off"; \
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(ECO1_SIGNOFF_ARGS) --out $(ECO1_OUT)/signoff || failed="$$failed sign-off"; \
 	$(MAKE) check-clock CHECK_STAGE=$(ECO1) || failed="$$failed clock"; \
 	$(MAKE) check-area CHECK_STAGE=$(ECO1) || failed="$$failed area"; \
 	$(MAKE) hold-report CHECK_STAGE=$(ECO1) || failed="$$failed hold"; \
