@@ -15,7 +15,7 @@ ECO1_GDS := $(ECO1_FINAL_DIR)/$(TOP).gds
 ECO1_SYNTH_DIR := $(ECO1_OUT)/synth
 ECO1_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
 
-.PHONY: eco1 eco1-sources eco1-synth eco1-gds eco1-views eco1-checks signoff-eco1 ci-eco1
+.PHONY: eco1 eco1-sources eco1-synth eco1-gds eco1-views eco1-picture signoff-eco1 ci-eco1
 
 eco1: $(ECO1).def $(ECO1_GDS)
 
@@ -112,3 +112,9 @@ signoff-eco1: $(ECO1_GDS) $(ECO1).def $(ECO1_SYNTH_DIR)/synth.v eco1-views
 # on the patched copy
 ci-eco1: $(ECO1_SRC)/design.json
 	signoff run $(ECO1_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(ECO1_OUT)/signoff-ci
+
+# picture of the change, beside the test_mode and scan_en pads
+eco1-picture: doc/img/eco1.png
+doc/img/eco1.png: $(ECO1_FINAL_DIR)/merged.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py --gds $< --layers $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyp \
+	  --window 1436 2584 1536 2634 --out $@ --size 640 > $(ECO1_OUT)/picture.log 2>&1 || { tail -20 $(ECO1_OUT)/picture.log; exit 1; }
