@@ -11,6 +11,14 @@ in full in the Serles-BTK interface specification, and the pad positions in its
 pad list. Where a figure below differs from those documents, the documents
 hold.
 
+These notes describe release 1.1. It is release 1.0 with one gate added by an
+ECO, which makes ``scan_en`` act only while ``test_mode`` is high (see Test
+access). Pads, pins, package, supplies, port timing, currents and drops are the
+same in both releases, and the 1.1 sign-off measured the same figures as 1.0
+wherever these notes give one. The only difference a board sees is the
+``scan_en`` pin: on a 1.0 part it must be held low whenever ``test_mode`` is
+low.
+
 
 Supplies and power-up
 =====================
@@ -240,7 +248,13 @@ Test access
 ===========
 
 ``test_mode`` and ``scan_en`` select the mode, and both are held static within
-a mode. Memory BIST runs in the functional mode and is started over SPI.
+a mode. Memory BIST runs in the functional mode and is started over SPI. In
+release 1.1 ``scan_en`` is ANDed with ``test_mode`` right after its pad, so
+with ``test_mode`` low the chip is in func whatever ``scan_en`` does, and a
+board may tie ``scan_en`` either way or leave it open. A 1.0 part has no such
+gate: ``scan_en`` high with ``test_mode`` low disables the SRAMs, switches the
+scan flops to their scan inputs and starts a memory BIST, so on 1.0 the board
+must pull ``scan_en`` low.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -265,7 +279,9 @@ a mode. Memory BIST runs in the functional mode and is started over SPI.
 
 ``test_mode`` is set at least 10 cycles before the first shift. In test mode
 the pixel and SPI logic run on ``clk`` and the resets come straight from
-``rst_n``.
+``rst_n``, so the tester holds ``rst_n`` high through shift and capture, and
+pulses it only while ``clk`` is stopped, 20 ns clear of the ``clk`` edges on
+both sides.
 
 Scan chains
 -----------
@@ -410,7 +426,10 @@ and fast corners.
 
 The LEF and the three Liberty files are also committed in ``views/``
 (``make views-commit`` copies them), and the sign-off run compares them with
-the built ones. A rebuild from the same database gives identical files, so
+the built ones. Those of release 1.1 are built by ``make eco1-views`` into
+``build/serles_btk_eco1/views/`` and committed in ``views/1.1``. They equal
+the 1.0 files byte for byte, because the new gate sits between two pins that
+the functional mode holds constant, and the abstract's pins are unchanged. A rebuild from the same database gives identical files, so
 they compare equal until the layout changes. ``make views-check`` reads the LEF
 and the models back in a board netlist that holds one chip. It checks that the
 abstract is a block with every signal pin reachable on its bond pad, that each
@@ -430,5 +449,9 @@ Open and unchecked
 * Any rule of the kit's pad cells on the order of VDD and IOVDD at power-up
   has not been checked.
 * The IOVDD and IOVSS rails were not analysed for drop.
-* Any figure here comes from signoff-3 on the layout of commit acdf788; a new
-  layout needs them measured again.
+* Any figure here comes from signoff-3 on the layout of commit acdf788 and was
+  measured again on the 1.1 layout (runs/eco-1.rst); a new layout needs them
+  measured again.
+* The specification gives the tester no settling time for ``scan_en`` between
+  modes, while the pin reaches its last load 11.1 ns after it changes (10.9 ns
+  on 1.0) at the slow corner.

@@ -811,6 +811,13 @@ In test mode ``clk`` carries the test clock (100 MHz in shift), the pixel and
 SPI domains run on ``clk`` through their muxes, and the resets come from
 ``rst_n``.
 
+From release 1.1 on, the pad ring passes the core ``scan_en & test_mode``
+instead of ``scan_en``, so with ``test_mode`` low the ``scan_en`` pin selects
+func whatever its level. Release 1.0 leaves the pin unqualified, and (0, 1)
+there disables the SRAMs and switches the scan flops to shifting. The change
+is an ECO on the 1.0 layout (``eco/eco1``): one and2 cell under the
+``scan_en`` pad.
+
 
 Scan
 ====
