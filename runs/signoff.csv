@@ -15,3 +15,19 @@ serles_btk,setup_slack_ns,0.433002
 serles_btk,synth_cells,52908
 serles_btk,timed_endpoints,82700
 serles_btk,wire_length_um,4.41064e+06
+serles_btk_eco1,bench_pixels_per_kcycle,1000
+serles_btk_eco1,bench_report_latency_cycles,177
+serles_btk_eco1,cell_area_um2,1.06736e+06
+serles_btk_eco1,core_area_um2,5.10389e+06
+serles_btk_eco1,die_area_um2,8.6436e+06
+serles_btk_eco1,excepted_endpoints,10054
+serles_btk_eco1,exceptions,33
+serles_btk_eco1,hold_slack_ns,0.084066
+serles_btk_eco1,max_delays_ns,10
+serles_btk_eco1,multicycles,3
+serles_btk_eco1,period_ns,10
+serles_btk_eco1,power_mw,36.2558
+serles_btk_eco1,setup_slack_ns,0.433002
+serles_btk_eco1,synth_cells,52811
+serles_btk_eco1,timed_endpoints,82700
+serles_btk_eco1,wire_length_um,4.41072e+06
