@@ -170,3 +170,36 @@ only shows that no repair has run yet.
      - DRC and LVS pass
      - 1.07 (52.9% utilization)
      - release-1.0.rst
+   * - eco-1
+     - bb9d53f (working tree), 0b83330 (signoff-4)
+     - release 1.1: one and2 under the scan_en pad by a scripted ECO on
+       12_fill, 3 nets routed again
+     - +0.433 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - incremental route, no overflow
+     - 0 router violations; DRC and LVS pass
+     - 1.07 (52.9% utilization)
+     - eco-1.rst
+   * - signoff-4
+     - 0b83330
+     - make signoff from a clean checkout: 1.0 rebuilt and the 1.1 ECO, both
+       SIGNOFF PASS, 1.1 figures recorded
+     - +0.433 (sign-off, both)
+     - 0
+     - +0.084 (sign-off, both)
+     - as signoff-3
+     - DRC and LVS pass, both
+     - 1.07 (52.9% utilization)
+     - signoff-4.rst
+   * - release-1.1
+     - RELEASE_COMMIT
+     - signoff run of the ECO configuration with the release bars, on the
+       layout of signoff-4
+     - +0.433 (sign-off)
+     - 0
+     - +0.084 (sign-off)
+     - as signoff-4
+     - DRC and LVS pass
+     - 1.07 (52.9% utilization)
+     - release-1.1.rst

@@ -6,7 +6,7 @@ acts only while ``test_mode`` is high (design review finding H1). The plan in
 ``eco/eco1/README.rst`` was written before the stage ran through make, and
 the goals of ``signoff/serles_btk_eco1.toml`` were bounded from it. The
 figures below are from signoff-4, ``make signoff`` from a clean checkout of
-commit c1f20d8, which rebuilt 1.0, ran the ECO on it and signed off both
+commit 0b83330, which rebuilt 1.0, ran the ECO on it and signed off both
 layouts (runs/signoff-4.rst). A first run of the same stage and sign-off on the
 working tree of commit bb9d53f gave the same layout and figures.
 
@@ -168,6 +168,20 @@ reports, no errors`` in about 1 s of Verilator. Sign-off's gatesim passes all
    * - DRC, LVS
      - pass, 0 violations
 
+``make check-clock`` times the tree with wires estimated from placement, and
+on the ECO's database it read about 0.1 ns less insertion than on 1.0 (2.41
+to 2.79 ns, skew 0.354 and 0.353 ns), although the tree and its wires are
+unchanged and sign-off's clock figures from extracted parasitics are equal in
+both. The cause is a setting that the database stores: the ECO stage sources
+the routing scripts' layer rule, which keeps clock nets on Metal4 and Metal5,
+and the estimate takes its clock wire resistance and capacitance from the
+clock layers that the database names, while ``12_fill`` was written with
+Metal2 to Metal5 for clocks. The same check, with only the clock layers of
+the ECO's database set back to Metal2 to Metal5 in a scratch copy, gave the
+1.0 figures to the picosecond (func, slow: 2.406 to 2.786 ns, skew 0.354 and
+0.353 ns). The estimate is a check of the project's; on both layouts it
+passes with room (limits 3.5 ns and 0.6 ns).
+
 Mutant 110 (``~scan_en`` stuck at 1 in an SRAM wrapper) was explained in
 runs/mutants-2.rst as living only in the state that 1.0 forbade (``scan_en``
 high, ``test_mode`` low). In 1.1 that state gives the core a low scan enable,
@@ -181,8 +195,10 @@ Checks of the project's own
 patch with one context line changed stopped with ``does not apply cleanly``
 and a reject file, and the RTL patch given twice stopped the same way. The
 pad list comparison (``make eco1-pads``) failed on a copy of ``doc/pads.rst``
-with one pad renamed (``differ: byte 7343, line 371``). The check that the ECO
-keeps the die (``eco1: the die moved``) was not tried on a bad input.
+with one pad renamed (``differ: byte 7343, line 371``). The comparison that
+keeps the die, run by hand on a copy of ``12_fill.def`` with its DIEAREA moved
+by 10 units, stopped with ``eco1: the die moved``. It would pass two DEFs that
+both lack a DIEAREA line; the flow writes one into every DEF.
 
 Not done
 --------
