@@ -193,7 +193,7 @@ only shows that no repair has run yet.
      - 1.07 (52.9% utilization)
      - signoff-4.rst
    * - release-1.1
-     - RELEASE_COMMIT
+     - 7329ad3
      - signoff run of the ECO configuration with the release bars, on the
        layout of signoff-4
      - +0.433 (sign-off)
