@@ -1,5 +1,6 @@
 # Memory BIST mode
 set constraints [file dirname [info script]]
+source $constraints/period.sdc
 source $constraints/core_pins.sdc
 source $constraints/clocks_func.sdc
 

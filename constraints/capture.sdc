@@ -1,5 +1,6 @@
 # Scan capture mode
 set constraints [file dirname [info script]]
+source $constraints/period.sdc
 source $constraints/core_pins.sdc
 
 # mode pins: test clocks selected, scan disabled

@@ -1,7 +1,7 @@
 # Clocks of the functional and BIST modes
 
 # core clock
-create_clock -name clk -period 10.0 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 
 # sensor and host clocks, asynchronous to the core and to each other
 create_clock -name pix_clk -period 12.5 [get_ports pix_clk]

@@ -1,5 +1,6 @@
 # Clocks of scan shift
 
+# The tester's 100 MHz clock, in both speed grades
 create_clock -name clk -period 10.0 [get_ports clk]
 
 # Each group clock is one pulse in four core clocks, 10 ns after the group
