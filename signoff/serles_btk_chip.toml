@@ -1,4 +1,4 @@
-# Serles-BTK sign-off settings that both releases share
+# Serles-BTK sign-off settings that every release shares
 
 # pad cells' Liberty beside the kit's standard cells
 [[corner]]
@@ -28,22 +28,6 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -66,16 +50,6 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_*/pad"]
 reason = "board side of the pad cells, driven or loaded as the specification's board"
-
-# Power and IR drop are judged on the dense windows of the workload run,
-# after the maps have been loaded over SPI (windows 2 to 4 of
-# +test=workload). Each rail is fed at its pins on the five core supply bond
-# pads, which the check takes by itself, so no sources are listed.
-[power]
-mode = "func"
-corner = "typ_1p20V_25C"
-from_ns = 11070000
-to_ns = 11776000
 
 # The layout is built on the flow platform's views, whose I/O LEF holds the
 # pad ring's cells, corners and bond pads beside the standard cells.

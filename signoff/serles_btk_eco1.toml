@@ -2,6 +2,33 @@
 include = ["signoff/serles_btk.limits.toml", "signoff/serles_btk_chip.toml"]
 design = "build/serles_btk_eco1/src/design.json"
 
+# modes, each from its own constraints at the 100 MHz core clock
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# Power and IR drop are judged on the dense windows of the workload run,
+# after the maps have been loaded over SPI (windows 2 to 4 of
+# +test=workload). Each rail is fed at its pins on the five core supply bond
+# pads, which the check takes by itself, so no sources are listed.
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+from_ns = 11070000
+to_ns = 11776000
+
 [files]
 synth = "build/serles_btk_eco1/synth/synth.v"
 def = "build/serles_btk_eco1/layout/13_eco1.def"
