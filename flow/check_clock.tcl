@@ -134,6 +134,12 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef [readable $::env(SPEF)]
   set parasitics "SPEF $::env(SPEF)"
 } else {
+  # The routing scripts' layer rule is set again, because the estimate prices
+  # clock trunks by the clock layers stored in the database. The fill stage
+  # stores Metal2 to Metal5 there, although the trunks were routed on Metal4
+  # and Metal5.
+  set signal_layers Metal2-Metal5
+  source [readable flow/route_layers.tcl]
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
