@@ -670,9 +670,13 @@ whenever ``test_mode`` is low.
      - capture
 
 Both pins are static within a mode, and the tester changes them only between
-modes. ``test_mode`` is set at least 10 cycles before the first shift.
-``scan_en`` reaches its last load (an SRAM's enable) up to 11.1 ns after the
-pin at the slow corner in release 1.1, and 10.9 ns in 1.0.
+modes. ``test_mode`` is set at least 10 cycles before the first shift. In
+every release (1.0, 1.1 and the 110 MHz grade 1.2), ``scan_en`` and
+``test_mode`` change only while ``clk`` is stopped, at least 40 ns after the
+last ``clk`` edge and at least 40 ns before the next one. The rule is needed
+because ``scan_en`` reaches its last load (an SRAM's enable) up to 11.1 ns
+after the pin at the slow corner in release 1.1, and 10.9 ns in 1.0, which
+is longer than a ``clk`` period.
 
 In test mode the resets come straight from ``rst_n``, so ``rst_n`` reaches the
 reset of every flop without a synchronizer. The tester holds ``rst_n`` high
