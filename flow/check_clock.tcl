@@ -294,6 +294,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Late branches
+#
+# A speed grade delays the gated clock of a few registers on purpose
+# (flow/cts.tcl, late clock branches), and its settings name the gates. The
+# sinks below them are measured apart: their own spread and their offset
+# from the other sinks, which alone give the skew.
+array set stage_settings {}
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source [readable $::env(STAGE_SETTINGS)]
+}
+set late_gates [expr {[info exists stage_settings(late_clock_gates)] ? $stage_settings(late_clock_gates) : {}}]
+proc branch_gate {net} {
+  set name [$net getName]
+  if {[info exists ::branch_gate($name)]} {
+    return $::branch_gate($name)
+  }
+  set gate ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      set input [$inst findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set gate [branch_gate [$input getNet]]
+      }
+    } else {
+      set gate [$inst getName]
+    }
+  }
+  set ::branch_gate($name) $gate
+  return $gate
+}
+proc late_delay {pin} {
+  set gate [branch_gate [[sta::sta_to_db_pin $pin] getNet]]
+  foreach {pattern delay} $::late_gates {
+    if {[string match $pattern $gate]} {
+      return $delay
+    }
+  }
+  return ""
+}
+
 set sinks 0
 set sram_sinks 0
 set off_tree {}
@@ -329,7 +371,12 @@ foreach pin $sink_pins {
   if {![on_tree $pin]} {
     lappend off_tree $name
   }
-  lappend insertions($pad_edge) [list $insertion $name]
+  set planned [late_delay $pin]
+  if {$planned ne ""} {
+    lappend late_insertions($pad_edge) [list $insertion $name $planned]
+  } else {
+    lappend insertions($pad_edge) [list $insertion $name]
+  }
 }
 if {[llength $unread] > 0} {
   error "clock: no arrival of $core_clock read at [llength $unread] sinks, such as [lindex $unread 0]"
@@ -341,7 +388,8 @@ verdict [expr {[llength $off_tree] == 0}] [format "tree: %d of %d sinks on a buf
   [expr {$sinks - [llength $off_tree]}] $sinks $sram_sinks \
   [expr {[llength $off_tree] ? ", not [lindex $off_tree 0]" : ""}]]
 
-set all [lsort -real -index 0 [concat {*}[lmap pad_edge [array names insertions] {set insertions($pad_edge)}]]]
+set all [lsort -real -index 0 [concat {*}[lmap pad_edge [array names insertions] {set insertions($pad_edge)}] \
+  {*}[lmap pad_edge [array names late_insertions] {lmap entry $late_insertions($pad_edge) {lrange $entry 0 1}}]]]
 set total 0.0
 foreach entry $all {
   set total [expr {$total + [lindex $entry 0]}]
@@ -358,6 +406,26 @@ foreach pad_edge {rising falling} {
     "skew %.3f ns over %d sinks of the %s edge, limit %.1f ns (%.3f ns at %s to %.3f ns at %s)" \
     $skew [llength $group] $pad_edge $skew_limit [lindex $group 0 0] [lindex $group 0 1] \
     [lindex $group end 0] [lindex $group end 1]]
+}
+if {[llength $late_gates] > 0 && [array size late_insertions] == 0} {
+  error "clock: no sink below the late clock gates $late_gates"
+}
+foreach pad_edge [array names late_insertions] {
+  set group [lsort -real -index 0 $late_insertions($pad_edge)]
+  set spread [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+  set late_sum 0.0
+  foreach entry $group {
+    set late_sum [expr {$late_sum + [lindex $entry 0]}]
+  }
+  set others_sum 0.0
+  foreach entry $insertions($pad_edge) {
+    set others_sum [expr {$others_sum + [lindex $entry 0]}]
+  }
+  set offset [expr {$late_sum / [llength $group] - $others_sum / [llength $insertions($pad_edge)]}]
+  set planned [lindex $group 0 2]
+  verdict [expr {$spread <= $skew_limit && $offset > 0.0 && $offset <= 2 * $planned}] [format \
+    "late branches: %d sinks of the %s edge %.3f ns after the mean of the others (planned %.3f ns), spread %.3f ns, limit %.1f ns" \
+    [llength $group] $pad_edge $offset $planned $spread $skew_limit]
 }
 
 # Slew at every pin of the clock nets, the board side of the pads left out

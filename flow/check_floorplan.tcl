@@ -141,7 +141,7 @@ foreach lower $macros {
   foreach upper $macros {
     set lower_box [$lower getBBox]
     set upper_box [$upper getBBox]
-    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} continue
+    if {[$lower getOrient] ni {MX R180} || [$upper getOrient] ni {R0 MY}} continue
     if {[$lower_box xMin] != [$upper_box xMin] || [$upper_box yMin] <= [$lower_box yMax]} continue
     set between 0
     foreach other $macros {

@@ -480,6 +480,46 @@ puts [format "cts: report inverter on %s, its flops at %.3f ns against the mean 
 detailed_placement
 check_placement
 
+# Late clock branches
+#
+# A speed grade can delay the gated clock of registers that take only an
+# SRAM's read data and their own state, so that the read path into them
+# gains that time. Buffers go in at the gate's output, one by one, until its
+# loads see the clock the given time later at the slow corner.
+set late_buffers {}
+foreach {pattern delay} [setting late_clock_gates {}] {
+  foreach gate [$block getInsts] {
+    if {![string match $pattern [$gate getName]]} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [pin_of $iterm]
+      }
+    }
+    set probe [lindex $loads 0]
+    set start [get_property $probe arrival_max_rise]
+    lassign [centre $gate] x y
+    set count 0
+    while {[get_property $probe arrival_max_rise] - $start < $delay && $count < 8} {
+      incr count
+      set name late_clock_[llength $late_buffers]
+      insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -buffer_name $name -net_name $name \
+        -location [list [expr {double($x) / $dbu + 3.0 * $count}] [expr {double($y) / $dbu}]]
+      lappend late_buffers $name
+      estimate_parasitics -placement
+    }
+    puts [format "cts: %s %.3f ns later through %d buffers" [$gate getName] \
+      [expr {[get_property $probe arrival_max_rise] - $start}] $count]
+  }
+}
+if {[llength $late_buffers] > 0} {
+  set_dont_touch [get_cells $late_buffers]
+  detailed_placement
+  check_placement
+}
+
 # Propagated clocks and the port budgets that follow them, in every mode
 source flow/modes.tcl
 estimate_parasitics -placement
@@ -495,8 +535,16 @@ report_checks -path_delay min
 # hold into their inputs at the fast corner needs the 0.1 ns margin, which
 # also covers the wire changes of routing.
 set hold_margin 0.1
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[setting setup_repair_options -skip_pin_swap]
+
+# Hold repair, kept off the paths that a speed grade names
+source flow/hold_free.tcl
+report_hold_free_paths "before hold repair"
+drop_hold_cells_on_free_paths
+keep_hold_free 1
 repair_timing -hold -hold_margin $hold_margin
+keep_hold_free 0
+report_hold_free_paths "after hold repair"
 detailed_placement
 check_placement
 global_connect

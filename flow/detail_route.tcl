@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/modes.tcl
 source flow/route_layers.tcl
 source flow/extract.tcl
+source flow/hold_free.tcl
 
 # The router's check of the repaired global route must pass.
 if {![routable ""]} {
@@ -44,7 +45,9 @@ puts "route: extracted, before repair"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
+keep_hold_free 1
 repair_routed $hold_margin $setup_margin
+keep_hold_free 0
 extract_corners
 puts "route: extracted at the corners, after repair"
 report_worst_slack -max -digits 3

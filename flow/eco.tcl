@@ -3,6 +3,7 @@ source flow/setup.tcl
 source flow/modes.tcl
 source flow/route_layers.tcl
 source flow/extract.tcl
+source flow/hold_free.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -124,7 +125,9 @@ set setup_margin 0.05
 set hold_margin 0.04
 repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_buffering
+keep_hold_free 1
 repair_timing -hold -hold_margin $hold_margin
+keep_hold_free 0
 detailed_placement
 check_placement
 global_connect
@@ -141,7 +144,9 @@ route_changed_nets
 extract_corners
 note_nets
 repair_design_free -slew_margin $slew_margin -cap_margin $cap_margin
+keep_hold_free 1
 repair_timing -hold -hold_margin $hold_margin
+keep_hold_free 0
 detailed_placement
 check_placement
 global_connect

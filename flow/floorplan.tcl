@@ -29,6 +29,10 @@ set row_height 3.78
 set side [expr {sqrt(($cell_area * $cell_growth + $macro_area) / $utilization)}]
 set core_width [expr {ceil($side / $site_width) * $site_width}]
 set core_height [expr {ceil($side / $row_height) * $row_height}]
+
+# A speed grade keeps the core, and so the die, of the released layout.
+set core_width [setting core_width $core_width]
+set core_height [setting core_height $core_height]
 set margin 337.0
 set die_side [expr {max($core_width, $core_height) + 2 * $margin}]
 

@@ -29,6 +29,10 @@ set row_height 3.78
 # on the site and row grid.
 proc put_macro {role x y orientation} {
   set inst [find_macro $role]
+  set turned [setting macro_orientations {}]
+  if {[dict exists $turned $role]} {
+    set orientation [dict get $turned $role]
+  }
   set x [expr {$::core_x + round($x / $::site_width) * $::site_width}]
   set y [expr {$::core_y + round($y / $::row_height) * $::row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact

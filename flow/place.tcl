@@ -2,11 +2,40 @@
 source flow/setup.tcl
 read_sdc $::env(SDC)
 
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Keep-outs as placement blockages
+#
+# The rows stop 20 um short of each macro, but global placement does not see
+# rows and spreads cells over the halos, which legalization then pushes out.
+# A speed grade makes each halo a blockage first.
+if {[setting halo_blockages 0]} {
+  set halo [expr {round(20.0 * $dbu)}]
+  set core [$block getCoreArea]
+  set blockages 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+      [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
+    incr blockages
+  }
+  puts "place: $blockages macro halos blocked"
+}
+
 # The cells fill about a quarter of the rows left between the macros. A
 # target density over that keeps each unit's cells together.
 set density 0.6
 set seed 1
 global_placement -timing_driven -density $density -random_seed $seed
+set global_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set global_cells [$inst getName] 1
+}
 
 # BIST compare cells beside their macro
 #
@@ -15,9 +44,8 @@ global_placement -timing_driven -density $density -random_seed $seed
 # and the read path from the macro's data pins then misses setup. Each flag
 # and the gates that feed it alone are moved to the mean place of the data
 # pins that they compare, just outside the macro's pin edge, and legalized
-# there.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
+# there. A speed grade can name more registers that take an SRAM's read
+# data.
 proc cone_of {net depth} {
   if {$depth > 8} {
     return
@@ -40,9 +68,16 @@ proc cone_of {net depth} {
     }
   }
 }
+set capture_registers [setting capture_registers {u_core.u_*_collar.mismatch*}]
 set moved 0
 foreach flag [$block getInsts] {
-  if {![string match {u_core.u_*_collar.mismatch*} [$flag getName]]} {
+  set matched 0
+  foreach pattern $capture_registers {
+    if {[string match $pattern [$flag getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
     continue
   }
   array unset ::in_cone
@@ -92,7 +127,7 @@ foreach flag [$block getInsts] {
     incr moved
   }
 }
-puts "place: $moved BIST compare cells moved beside their macros"
+puts "place: $moved read capture cells moved beside their macros"
 
 # slew, capacitance and fanout, then legal rows
 estimate_parasitics -placement
@@ -100,9 +135,46 @@ repair_design_free
 
 # setup repair on estimated wires, so that placed timing is judged after the
 # sizing that any later stage would do anyway
-repair_timing -setup -skip_pin_swap
+repair_timing -setup {*}[setting setup_repair_options -skip_pin_swap]
+
+# legalization, and how far it moved the cells
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE"} {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
 check_placement
+# Cells of the global placement and cells that the repairs added are
+# counted apart, because repair buffers stand on their nets' wires, over
+# macros too, until legalization.
+foreach kind {placed added} {
+  set count($kind) 0
+  set total($kind) 0.0
+  set worst($kind) 0.0
+  set worst_cell($kind) none
+  set far($kind) 0
+}
+dict for {name location} $before {
+  lassign $location x0 y0
+  lassign [[$block findInst $name] getLocation] x1 y1
+  set move [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+  set kind [expr {[dict exists $global_cells $name] ? "placed" : "added"}]
+  incr count($kind)
+  set total($kind) [expr {$total($kind) + $move}]
+  if {$move > 50.0} {
+    incr far($kind)
+  }
+  if {$move > $worst($kind)} {
+    set worst($kind) $move
+    set worst_cell($kind) $name
+  }
+}
+foreach kind {placed added} {
+  puts [format "place: legalization moved %d %s cells by %.1f um on average and %.1f um at most (%s), %d over 50 um" \
+    $count($kind) $kind [expr {$total($kind) / max(1, $count($kind))}] $worst($kind) $worst_cell($kind) $far($kind)]
+}
 
 # supplies of the buffers that repair added
 global_connect

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/modes.tcl
 source flow/route_layers.tcl
+source flow/hold_free.tcl
 
 # An overflowing route is kept, so that its congestion can be read. The
 # router writes the report only when some edge overflows, so an old one is
@@ -29,8 +30,10 @@ for {set round 1} {$round <= $rounds} {incr round} {
   trial_begin
   global_route -start_incremental
   repair_design_free -slew_margin 20 -cap_margin 20
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup {*}[setting setup_repair_options -skip_pin_swap]
+  keep_hold_free 1
   repair_timing -hold -hold_margin $hold_margin
+  keep_hold_free 0
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing

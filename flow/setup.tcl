@@ -7,6 +7,19 @@ set_thread_count $::env(THREADS)
 # steps that the layout tool runs by commands of its own
 source $::env(PNR_HOOKS)
 
+# Settings of a speed grade. A stage reads each one with its default, which
+# is the 100 MHz part's, so that part builds as before.
+array set ::stage_settings {}
+if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
+  source $::env(STAGE_SETTINGS)
+}
+proc setting {name default} {
+  if {[info exists ::stage_settings($name)]} {
+    return $::stage_settings($name)
+  }
+  return $default
+}
+
 # Corners: slow for setup, fast for hold. Sign-off times the standard
 # cells with the kit flow's Liberty, whose revision differed from the kit's
 # by 0.11 ns on one SRAM input path, so the flow reads the same file. The kit

@@ -58,7 +58,7 @@ proc branch_root {net} {
 
 # The shift clocks are generated on the gates with edges of their own, so
 # their insertion is read in the other modes.
-set half_period 5.0
+set half_period [expr {[get_property [get_clocks clk] period] / 2.0}]
 set measured_pins [expr {$::env(MODE) eq "shift" ? {} : [all_registers -clock_pins]}]
 foreach pin $measured_pins {
   regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name

@@ -116,7 +116,8 @@ foreach corner $corners {
 
 # The specification's port budgets on propagated clocks. With ideal clocks
 # the timer takes the model's clock tree delay off every arc.
-create_clock -name clk -period 10.0 [get_ports clk]
+set core_period [expr {[info exists ::env(CORE_PERIOD)] ? $::env(CORE_PERIOD) : 10.0}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pix_clk -period 12.5 [get_ports pix_clk]
 create_clock -name spi_sck -period 40.0 [get_ports spi_sck]
 set_propagated_clock [all_clocks]
@@ -135,7 +136,7 @@ foreach corner $corners {
   verdict [expr {[llength $output] == 1}] "$corner: clock-to-output arc from clk to rpt_data\[0\]"
   foreach path $output {
     puts [format "check: figure %s rpt_data\[0\] %.3f ns after the falling clk edge into 5 pF" \
-      $corner [expr {[$path data_arrival_time] * 1e9 - 5.0}]]
+      $corner [expr {[$path data_arrival_time] * 1e9 - $core_period / 2.0}]]
   }
 }
 
