@@ -23,7 +23,18 @@ SYNTH_SDC := constraints/func.sdc
 LAYOUT_DIR := $(OUT)/layout
 EARLY_DIR := $(OUT)/early
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_SETUP := flow/setup.tcl tools/tools.mk tools/pnr_hooks.tcl
+FLOW_SETUP := flow/setup.tcl tools/tools.mk tools/pnr_hooks.tcl $(FLOW_SETTINGS)
+
+# A speed grade builds the same stages in its own folder, with its core
+# period and a settings file that the stages read. Without them every stage
+# runs as for the 100 MHz part.
+FLOW_SETTINGS ?=
+ifdef CORE_PERIOD
+export CORE_PERIOD
+endif
+ifdef STAGE_SETTINGS
+export STAGE_SETTINGS
+endif
 
 .PHONY: synth floorplan place early check timing equiv scan random-start ci clean FORCE
 .DELETE_ON_ERROR:
@@ -42,7 +53,7 @@ LAYOUT_RUN = TOP=$(TOP) MACROS="$(MACROS)" SDC=$(SYNTH_SDC) $(PNR_RUN)
 
 # synthesis
 synth: $(SYNTH_DIR)/synth.v
-$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk FORCE
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SYNTH_SCRIPT) $(CONSTRAINTS) tools/tools.mk $(FLOW_SETTINGS) FORCE
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	$(hash_inputs)
 $(SYNTH_DIR)/synth.v: $(SYNTH_DIR)/inputs.sha256
@@ -105,7 +116,7 @@ $(PLACED).png: $(PLACED).def flow/picture.tcl
 CTS := $(LAYOUT_DIR)/8_cts
 cts: $(CTS).def $(CTS).png $(foreach mode,$(MODES),$(CTS).$(mode).timing)
 
-$(CTS).sha256: $(PLACED).odb flow/cts.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+$(CTS).sha256: $(PLACED).odb flow/cts.tcl flow/hold_free.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(CTS).odb: $(CTS).sha256
 	IN_DB=$(PLACED).odb OUT_DB=$@ $(LAYOUT_RUN) flow/cts.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
@@ -118,14 +129,14 @@ ROUTE_TIME_LIMIT ?= 5400
 groute: $(GROUTE).def $(GROUTE).png $(foreach mode,$(MODES),$(GROUTE).$(mode).timing)
 route: $(ROUTE).def $(ROUTE).png $(foreach mode,$(MODES),$(ROUTE).$(mode).timing)
 
-$(GROUTE).sha256: $(CTS).odb flow/route.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+$(GROUTE).sha256: $(CTS).odb flow/route.tcl flow/hold_free.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(GROUTE).odb: $(GROUTE).sha256
 	IN_DB=$(CTS).odb OUT_DB=$@ OUT_CONGESTION=$(@:.odb=.congestion.rpt) OUT_ROUTABILITY=$(@:.odb=.routability.rpt) \
 	  $(LAYOUT_RUN) flow/route.tcl > $(@:.odb=.log) 2>&1 || { tail -20 $(@:.odb=.log); exit 1; }
 	grep -E '^(groute:|worst slack|tns)' $(@:.odb=.log)
 
-$(ROUTE).sha256: $(GROUTE).odb flow/detail_route.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+$(ROUTE).sha256: $(GROUTE).odb flow/detail_route.tcl flow/hold_free.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(ROUTE).odb: $(ROUTE).sha256
 	IN_DB=$(GROUTE).odb OUT_DB=$@ OUT_DRC=$(@:.odb=.drc.rpt) \
@@ -138,7 +149,7 @@ $(ROUTE).odb: $(ROUTE).sha256
 ECO := $(LAYOUT_DIR)/11_eco
 .PHONY: eco
 eco: $(ECO).def $(ECO).png $(foreach mode,$(MODES),$(ECO).$(mode).timing)
-$(ECO).sha256: $(ROUTE).odb flow/eco.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
+$(ECO).sha256: $(ROUTE).odb flow/eco.tcl flow/hold_free.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_SETUP) $(CONSTRAINTS) FORCE
 	$(hash_inputs)
 $(ECO).odb: $(ECO).sha256
 	IN_DB=$(ROUTE).odb OUT_DB=$@ OUT_DRC=$(@:.odb=.drc.rpt) \
@@ -170,7 +181,7 @@ CHECK_SPEF ?=
 CHECK_CORNERS := slow fast
 .PHONY: check-clock check-area bist-sim xcheck
 check-clock: $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_STAGE).$(mode).$(corner).clock))
-$(CHECK_STAGE).%.clock: $(CHECK_STAGE).odb flow/check_clock.tcl $(CONSTRAINTS) $(CHECK_SPEF)
+$(CHECK_STAGE).%.clock: $(CHECK_STAGE).odb flow/check_clock.tcl flow/route_layers.tcl $(CONSTRAINTS) $(CHECK_SPEF)
 	MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) IN_DB=$< SPEF=$(CHECK_SPEF) $(PNR_RUN) flow/check_clock.tcl > $@.log 2>&1 || { grep -E '^(clock:|Error)' $@.log; exit 1; }
 	mv $@.log $@
 	grep -E '^clock: (pass|FAIL)' $@
@@ -253,6 +264,9 @@ include flow/ir.mk
 # corner extraction of the routed stages, and hold buffers by class
 include flow/timing.mk
 
+# latest arrival of the test mode pins at their loads
+include flow/test_pins.mk
+
 # proofs of the mutant survivors that no bench run can catch
 include flow/formal.mk
 
@@ -264,36 +278,62 @@ include flow/views.mk
 
 # The whole sign-off of the final layout in every mode, then the project's
 # own checks on it. Each step runs even if one before it failed, and the
-# target fails if any did.
+# target fails if any did. A speed grade runs the same steps on its own
+# layout (flow/grade110.mk), with its pad list compared instead of written.
 SIGNOFF_DIR := $(OUT)/signoff
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-1.0 layout-picture
-signoff: signoff-1.0 signoff-eco1
-signoff-1.0: $(GDS) $(FINAL).def views
+SIGNOFF_NAME ?= 1.0
+PADS_CHECK ?= pads
+.PHONY: signoff signoff-builds signoff-1.0 signoff-layout released-def layout-picture
+
+# Release 1.0 rebuilt must give the final DEF that was signed off.
+RELEASED_DEF_SHA256 ?= 8533d90f6008a2d15e4f29cec7f443278936ed7b757e23fa9fcbbe876c29907e
+released-def: $(FINAL).def
+	@sum=$$(sha256sum $< | cut -c1-64); echo "released-def: sha256 $$sum of $<"; \
+	  test "$$sum" = "$(RELEASED_DEF_SHA256)" || { echo "released-def: FAIL, the released DEF has $(RELEASED_DEF_SHA256)"; exit 1; }; \
+	  echo "released-def: pass, the DEF of release 1.0"
+
+# The three layouts are built first, and their sign-offs then run side by
+# side with a third of the cores each.
+signoff:
+	$(MAKE) signoff-builds
+	$(MAKE) -j 3 signoff-1.0 signoff-eco1 signoff-110 SIGNOFF_CORES=5
+signoff-builds:
+	$(MAKE) -j 2 $(GDS) $(FINAL).def grade110-build
+	$(MAKE) views eco1 eco1-views $(ECO1_SYNTH_DIR)/synth.v
+
+signoff-1.0: signoff-layout
+signoff-layout: $(GDS) $(FINAL).def views
 	@failed=""; \
+	$(if $(RELEASED_DEF_SHA256),$(MAKE) released-def || failed="$$failed released-def";) \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || failed="$$failed sign-off"; \
 	$(MAKE) check-clock CHECK_STAGE=$(FINAL) || failed="$$failed clock"; \
 	$(MAKE) check-area CHECK_STAGE=$(FINAL) || failed="$$failed area"; \
 	$(MAKE) hold-report CHECK_STAGE=$(FINAL) || failed="$$failed hold"; \
 	$(MAKE) check-layers CHECK_STAGE=$(FINAL) || failed="$$failed layers"; \
+	$(MAKE) check-test-pins CHECK_STAGE=$(FINAL) || failed="$$failed test-pins"; \
 	$(MAKE) scan SCAN_NETLIST=$(FINAL) || failed="$$failed scan"; \
 	$(MAKE) bist-sim SIM_NETLIST=$(FINAL) || failed="$$failed bist"; \
 	$(MAKE) xcheck SIM_NETLIST=$(FINAL) || failed="$$failed xcheck"; \
 	$(MAKE) ir-shift || failed="$$failed ir"; \
 	$(MAKE) pad-currents || failed="$$failed supply"; \
-	$(MAKE) pads || failed="$$failed pads"; \
+	$(MAKE) $(PADS_CHECK) || failed="$$failed pads"; \
 	$(MAKE) views-check || failed="$$failed views"; \
-	if [ -n "$$failed" ]; then echo "signoff-1.0: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1.0: sign-off run and project checks done"
+	if [ -n "$$failed" ]; then echo "signoff-$(SIGNOFF_NAME): failed:$$failed"; exit 1; fi; \
+	echo "signoff-$(SIGNOFF_NAME): sign-off run and project checks done"
 
 # Release 1.1, the ECO on the 1.0 database
 include flow/eco1.mk
+
+# Release 1.2, the 110 MHz grade of release 1.1
+include flow/grade110.mk
 
 # what continuous integration runs on every landing
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff-ci
 	$(MAKE) ci-eco1
 	$(MAKE) random-start place check equiv scan early
+	$(MAKE) ci-grade110
 
 clean:
 	rm -rf $(OUT)

@@ -98,6 +98,7 @@ signoff-eco1: $(ECO1_GDS) $(ECO1).def $(ECO1_SYNTH_DIR)/synth.v eco1-views
 	$(MAKE) check-area CHECK_STAGE=$(ECO1) || failed="$$failed area"; \
 	$(MAKE) hold-report CHECK_STAGE=$(ECO1) || failed="$$failed hold"; \
 	$(MAKE) check-layers CHECK_STAGE=$(ECO1) || failed="$$failed layers"; \
+	$(MAKE) check-test-pins CHECK_STAGE=$(ECO1) || failed="$$failed test-pins"; \
 	$(MAKE) scan SCAN_NETLIST=$(ECO1) || failed="$$failed scan"; \
 	BIST_SIM_RUN="$(BIST_SIM_RUN)" tests/bist/run_bist_sim.sh $(ECO1).v $(ECO1_OUT)/bist_sim || failed="$$failed bist"; \
 	XCHECK_SIM_RUN="$(XCHECK_SIM_RUN)" tests/xcheck/run_xcheck.sh $(ECO1).v $(ECO1_OUT)/xcheck || failed="$$failed xcheck"; \

@@ -11,6 +11,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("--design", default="design.json")
 parser.add_argument("--out", required=True)
+parser.add_argument("--period", action="append", default=[], metavar="PORT=NS",
+                    help="clock period of a speed grade, for that clock's period and target")
 parser.add_argument("patches", nargs="+")
 args = parser.parse_args()
 
@@ -49,5 +51,12 @@ if new_files:
 patched["files"] = [prefix + name for name in patched["files"]]
 patched["bench"]["files"] = [prefix + name for name in patched["bench"]["files"]]
 patched["model"] = prefix + patched["model"]
+for setting in args.period:
+    port, _, period = setting.partition("=")
+    clocks = [clock for clock in patched["clocks"] if clock["port"] == port]
+    if len(clocks) != 1 or not period:
+        sys.exit(f"eco sources: no single clock {port} for --period {setting}")
+    clocks[0]["period_ns"] = float(period)
+    clocks[0]["target_ns"] = float(period)
 (out / "design.json").write_text(json.dumps(patched, indent=1) + "\n")
 print(f"eco sources: {len(sources)} files in {out}, {len(args.patches)} patches applied")

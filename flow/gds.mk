@@ -59,3 +59,9 @@ $(GDS): $(FINAL_DIR)/merged.gds $(FINAL_DIR)/sealring.gds flow/metal_fill.py
 pads: doc/pads.rst
 doc/pads.rst: $(FILL).def flow/pad_list.tcl flow/pad_ring.tcl
 	tclsh flow/pad_list.tcl $< $(PLATFORM_DIR)/lef/sg13g2_io.lef $@
+
+# the pad list of a layout that must keep the released pads
+.PHONY: pads-check
+pads-check: $(FILL).def flow/pad_list.tcl flow/pad_ring.tcl
+	tclsh flow/pad_list.tcl $< $(PLATFORM_DIR)/lef/sg13g2_io.lef $(OUT)/pads.rst
+	cmp doc/pads.rst $(OUT)/pads.rst && echo "pads: the pad list of $< equals doc/pads.rst"

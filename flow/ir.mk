@@ -12,7 +12,8 @@ IR_SHIFT_VCD := $(IR_DIR)/shift_sim/shift.vcd
 # The specification's margin on the heavier load, and the sign-off limit,
 # which is the 2% target over that margin.
 IR_LOAD_MARGIN := 1.25
-IR_DROP_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(TOP).limits.toml)
+LIMITS ?= signoff/$(TOP).limits.toml
+IR_DROP_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' $(LIMITS))
 
 IR_RUN = TOP=$(TOP) MACROS="$(MACROS)" IN_DB=$(IR_STAGE).odb OUT_DIR=$(IR_DIR) \
   IR_DROP_PCT=$(IR_DROP_PCT) LOAD_MARGIN=$(IR_LOAD_MARGIN) $(PNR_RUN) flow/ir_shift.tcl
