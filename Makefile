@@ -253,8 +253,9 @@ include flow/gds.mk
 FINAL := $(FILL)
 
 # the picture of the routed layout before fill in the README, committed
-layout-picture: doc/img/layout.png
-doc/img/layout.png: $(GDS) flow/picture_gds.py
+LAYOUT_PICTURE ?= doc/img/layout.png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(GDS) flow/picture_gds.py
 	$(PYTHON_EXE) flow/picture_gds.py --gds $< --layers $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyp \
 	  --out $@ --size 640 > $(OUT)/layout_picture.log 2>&1 || { tail -20 $(OUT)/layout_picture.log; exit 1; }
 

@@ -422,8 +422,10 @@ foreach pad_edge [array names late_insertions] {
     set others_sum [expr {$others_sum + [lindex $entry 0]}]
   }
   set offset [expr {$late_sum / [llength $group] - $others_sum / [llength $insertions($pad_edge)]}]
+  # The planned delay holds at slow, and the buffers give about half of it
+  # at fast.
   set planned [lindex $group 0 2]
-  verdict [expr {$spread <= $skew_limit && $offset > 0.0 && $offset <= 2 * $planned}] [format \
+  verdict [expr {$spread <= $skew_limit && $offset >= $planned / 4 && $offset <= 2 * $planned}] [format \
     "late branches: %d sinks of the %s edge %.3f ns after the mean of the others (planned %.3f ns), spread %.3f ns, limit %.1f ns" \
     [llength $group] $pad_edge $offset $planned $spread $skew_limit]
 }

@@ -8,20 +8,20 @@
 
 GRADE110_OUT := $(BUILD)/$(TOP)_110
 GRADE110_SRC := $(GRADE110_OUT)/src
-GRADE110_PERIOD := 9.091
+GRADE110_SETTINGS := flow/grade110.tcl
+GRADE110_PERIOD := $(shell sed -n 's/^set stage_settings(core_period) *//p' $(GRADE110_SETTINGS))
 GRADE110_PATCHES := $(ECO1_PATCHES)
 GRADE110_CONFIG := signoff/$(TOP)_110.toml
-GRADE110_SETTINGS := flow/grade110.tcl
 GRADE110_FINAL := $(GRADE110_OUT)/layout/12_fill
 GRADE110_MAKE = $(MAKE) --no-print-directory OUT=$(GRADE110_OUT) DESIGN_JSON=$(GRADE110_SRC)/design.json \
   SIGNOFF_CONFIG=$(GRADE110_CONFIG) CORE_PERIOD=$(GRADE110_PERIOD) STAGE_SETTINGS=$(GRADE110_SETTINGS) \
-  FLOW_SETTINGS="$(GRADE110_SETTINGS) flow/grade110.mk" LIMITS=signoff/$(TOP)_110.limits.toml
+  FLOW_SETTINGS=$(GRADE110_SETTINGS) LIMITS=signoff/$(TOP)_110.limits.toml
 
 .PHONY: grade110-sources grade110-build signoff-110 ci-grade110 grade110-views-commit
 
 # the 1.1 sources, with the core clock of the grade in their design.json
 grade110-sources: $(GRADE110_SRC)/design.json
-$(GRADE110_OUT)/sources.sha256: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(GRADE110_PATCHES) flow/eco_sources.py flow/grade110.mk FORCE
+$(GRADE110_OUT)/sources.sha256: $(DESIGN_JSON) $(RTL_FILES) $(BENCH_FILES) $(GRADE110_PATCHES) flow/eco_sources.py $(GRADE110_SETTINGS) FORCE
 	$(hash_inputs)
 $(GRADE110_SRC)/design.json: $(GRADE110_OUT)/sources.sha256
 	python3 flow/eco_sources.py --design $(DESIGN_JSON) --out $(GRADE110_SRC) \
@@ -40,13 +40,19 @@ signoff-110: $(GRADE110_SRC)/design.json
 	$(GRADE110_MAKE) signoff-layout SIGNOFF_NAME=110 PADS_CHECK=pads-check RELEASED_DEF_SHA256= \
 	  SIGNOFF_ARGS="$(GRADE110_SIGNOFF_ARGS)"
 
+# the picture of the grade's final GDS
+.PHONY: grade110-picture
+grade110-picture: $(GRADE110_SRC)/design.json
+	$(GRADE110_MAKE) layout-picture LAYOUT_PICTURE=doc/img/layout-110.png
+
 # hand-off views of the grade, committed in views/1.2
 grade110-views-commit: grade110-views
 	@mkdir -p views/1.2
 	cp $(GRADE110_OUT)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(GRADE110_OUT)/views/$(TOP)_$(corner).lib) views/1.2/
 
 # what continuous integration runs of the grade: its design and bench
-# checks, and its flow through global placement with the early sign-off
+# checks, its flow through global placement with the floorplan check, the
+# equivalence check and the scan shift simulation, and the early sign-off
 ci-grade110: $(GRADE110_SRC)/design.json
 	signoff run $(GRADE110_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(GRADE110_OUT)/signoff-ci
-	$(GRADE110_MAKE) place check early
+	$(GRADE110_MAKE) place check equiv scan early

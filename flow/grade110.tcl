@@ -1,5 +1,8 @@
 # Stage settings of the 110 MHz grade
 
+# core period in ns, which flow/grade110.mk hands to the constraints
+set stage_settings(core_period) 9.091
+
 # floorplan: the core and die of the 100 MHz part
 set stage_settings(core_width) 2257.92
 set stage_settings(core_height) 2260.44

@@ -31,11 +31,11 @@ if {[setting halo_blockages 0]} {
 # target density over that keeps each unit's cells together.
 set density 0.6
 set seed 1
-global_placement -timing_driven -density $density -random_seed $seed
-set global_cells [dict create]
+set netlist_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set global_cells [$inst getName] 1
+  dict set netlist_cells [$inst getName] 1
 }
+global_placement -timing_driven -density $density -random_seed $seed
 
 # BIST compare cells beside their macro
 #
@@ -146,10 +146,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement
-# Cells of the global placement and cells that the repairs added are
-# counted apart, because repair buffers stand on their nets' wires, over
-# macros too, until legalization.
-foreach kind {placed added} {
+# Cells of the netlist and buffers that timing-driven placement and the
+# repairs added are counted apart, because the buffers stand on their nets'
+# wires, over macros too, until legalization.
+set far_cells {}
+foreach kind {netlist added} {
   set count($kind) 0
   set total($kind) 0.0
   set worst($kind) 0.0
@@ -160,20 +161,24 @@ dict for {name location} $before {
   lassign $location x0 y0
   lassign [[$block findInst $name] getLocation] x1 y1
   set move [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-  set kind [expr {[dict exists $global_cells $name] ? "placed" : "added"}]
+  set kind [expr {[dict exists $netlist_cells $name] ? "netlist" : "added"}]
   incr count($kind)
   set total($kind) [expr {$total($kind) + $move}]
   if {$move > 50.0} {
     incr far($kind)
+    lappend far_cells [list $move $name [[[$block findInst $name] getMaster] getName]]
   }
   if {$move > $worst($kind)} {
     set worst($kind) $move
     set worst_cell($kind) $name
   }
 }
-foreach kind {placed added} {
+foreach kind {netlist added} {
   puts [format "place: legalization moved %d %s cells by %.1f um on average and %.1f um at most (%s), %d over 50 um" \
     $count($kind) $kind [expr {$total($kind) / max(1, $count($kind))}] $worst($kind) $worst_cell($kind) $far($kind)]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $far_cells] 0 9] {
+  puts [format "place: moved %.1f um: %s (%s)" {*}$entry]
 }
 
 # supplies of the buffers that repair added
