@@ -8,8 +8,9 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Each finding R1 to R13 was shown with a failing case,
 and the plan was changed. A second review of the plan found six more cases, S1
 to S6, whose fixes are part of the Serles-BTK specification. A review of the
-1.0 hand-off found H1, which release 1.1 fixes as an ECO. The status of each
-row changes as its test or run lands.
+1.0 hand-off found H1, which release 1.1 fixes as an ECO. A review of the
+plan's section on the 110 MHz grade (release 1.2) found R14 to R16. The status
+of each row changes as its test or run lands.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -207,3 +208,33 @@ row changes as its test or run lands.
        pad, as an ECO on the 1.0 layout.
      - ``+test=scanen`` (traffic with ``scan_en`` high, then toggling)
      - fails on 1.0, passes on 1.1
+   * - R14
+     - The map BIST compare is three cells (XOR, byte OR and the clear term),
+       not two. At 9.091 ns, 7.35 ns of access with the 5% derate, 0.63 to
+       0.72 ns of cells, 0.36 ns of setup and 0.3 ns of uncertainty take 9.00
+       to 9.09 ns before wire and skew. The flags are clocked in func too, so
+       every mode fails.
+     - serious
+     - The gated compare clock of the four map collars is built 0.4 ns late
+       (late clock branches of ``flow/cts.tcl``, set in ``flow/grade110.tcl``).
+     - sign-off setup of the collar paths at slow in func, capture and bist,
+       and the netlist BIST simulation on the grade's final netlist
+     - open: the grade's sign-off has not run yet
+   * - R15
+     - The grade's bound on ``set_max_delay`` (9.091 ns) holds in every mode,
+       but the shift constraints kept bounds of 10 ns (test-mode reset, static
+       inputs, status and unobserved outputs), so the sdc check fails.
+     - serious
+     - Every bound in every mode is one core period.
+     - the grade's sdc and slack checks in shift
+     - open: the grade's sign-off has not run yet
+   * - R16
+     - At 110 MHz the report port keeps about 3.2 ns of setup and 3.7 ns of
+       hold slack, against 4.54 and 4.18 ns measured on 1.0 (signoff-3). A
+       board that spends more of the 1.0 slack on skew fails with the faster
+       part.
+     - minor
+     - The integration notes give the measured 1.2 slack as the board's skew
+       bound.
+     - sign-off port timing of ``rpt_*`` at slow and fast
+     - open: the grade's sign-off has not run yet

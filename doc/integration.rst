@@ -17,7 +17,8 @@ access). Pads, pins, package, supplies, port timing, currents and drops are the
 same in both releases, and the 1.1 sign-off measured the same figures as 1.0
 wherever these notes give one. The only difference a board sees is the
 ``scan_en`` pin: on a 1.0 part it must be held low whenever ``test_mode`` is
-low.
+low. Release 1.2 is a 110 MHz speed grade of release 1.1 with the same pads;
+what differs for a board is given in The 110 MHz grade below.
 
 
 Supplies and power-up
@@ -437,6 +438,92 @@ model has exactly the abstract's signal pins, and that each has a setup arc on
 the pixel port and a clock-to-output arc on the report port.
 
 
+The 110 MHz grade
+=================
+
+Release 1.2 is a faster speed grade of release 1.1, in the same die and
+package with the same 70 pads in the same order, so it drops into a 1.1
+board. Its core clock may run at up to 110 MHz (9.091 ns) in the functional
+and BIST modes, and the tester's capture clock at the same rate. Shift keeps
+the 100 MHz test clock, and the sensor and host clocks keep their limits.
+Function, registers, supplies and the pin list are those of release 1.1.
+
+.. list-table:: What differs from release 1.1
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``clk``
+     - up to 100 MHz
+     - up to 110 MHz
+   * - ``rpt_clk``
+     - 50 MHz
+     - 55 MHz (18.182 ns)
+   * - Report data change after ``rpt_clk`` rises
+     - 5 ns
+     - 4.545 ns
+   * - First report word after the window's last pixel (dense 256 x 64
+       window, 80 MHz pixel clock)
+     - 177 cycles, 1.77 us
+     - 177 cycles, 1.61 us
+   * - Setup slack of ``rpt_data`` and ``rpt_valid``, slow and fast
+     - 4.54 and 5.29 ns
+     - 3.13 and 3.89 ns
+   * - Hold slack of ``rpt_data`` and ``rpt_valid``, slow and fast
+     - 4.18 and 4.43 ns
+     - 3.69 and 3.98 ns
+
+The report port budget at the pins stays as it is: the data are valid at
+least 9 ns before the next rising edge of ``rpt_clk`` and held at least 0 ns
+after it, because the receiver on the board is the same. The shorter period
+leaves less slack over that budget, so a board that spends more than 3.1 ns
+of skew between ``rpt_clk`` and its data against setup, or more than 3.6 ns
+against hold, works with a 1.1 part and fails with a 1.2 part. Boards that
+take both grades must keep within the 1.2 figures.
+
+.. list-table:: Slack over the budgets at the pins of release 1.2 (signoff-5, func)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Slow corner
+     - Fast corner
+   * - setup of ``pix_data``, ``pix_fval``, ``pix_lval`` to ``pix_clk``
+     - 4.66 ns
+     - 6.15 ns
+   * - hold of the same inputs
+     - 0.86 ns
+     - 0.36 ns
+   * - setup of ``rpt_data`` and ``rpt_valid`` at ``rpt_clk``, into 5 pF
+     - 3.13 ns
+     - 3.89 ns
+   * - hold of ``rpt_data`` and ``rpt_valid``, into 5 pF
+     - 3.69 ns
+     - 3.98 ns
+   * - setup of ``spi_mosi`` to the rising ``spi_sck`` edge
+     - 5.05 ns
+     - 5.50 ns
+   * - setup of ``spi_miso`` at the host, into 5 pF
+     - 19.13 ns
+     - 22.97 ns
+   * - hold of ``spi_miso`` at the host, into 5 pF
+     - 5.66 ns
+     - 2.09 ns
+
+The grade's hand-off views are built by ``make grade110-views`` into
+``build/serles_btk_110/views/`` and committed in ``views/1.2``. Its timing
+models are written at the grade's core period.
+
+The test pins follow the rule of the interface specification in every
+release: ``scan_en`` and ``test_mode`` change only while ``clk`` is stopped,
+at least 40 ns after the last edge and before the next one. On the 1.2
+layout ``scan_en`` reaches its last load 12.09 ns after the pin at the slow
+corner and ``test_mode`` 11.01 ns (``make grade110-check-test-pins``, run
+route-110).
+
+
 Open and unchecked
 ==================
 
@@ -452,6 +539,5 @@ Open and unchecked
 * Any figure here comes from signoff-3 on the layout of commit acdf788 and was
   measured again on the 1.1 layout (runs/eco-1.rst); a new layout needs them
   measured again.
-* The specification gives the tester no settling time for ``scan_en`` between
-  modes, while the pin reaches its last load 11.1 ns after it changes (10.9 ns
-  on 1.0) at the slow corner.
+* The figures of release 1.2 come from signoff-5 on the layout of the grade;
+  its supply currents and drops are given in its run record.

@@ -15,9 +15,9 @@ The chip is one flat level in IHP SG13G2. The top module ``serles_btk`` holds th
 70 pads and one instance ``u_core`` of ``btk_core``. The core runs at 100 MHz at
 the slow corner (1.08 V, 125 C) and has 11 SRAMs. ``N_TRACKS`` is 4. The plan
 allowed 4 to 12 after the first full synthesis, which gave about 55,400 cells at
-4 tracks against the planned 32,000, so the smallest count was taken. What the
-host and the sensor see at the pins is given in the Serles-BTK interface
-specification.
+4 tracks against the planned 32,000, so the smallest count was taken. Release
+1.2 runs the same design at 110 MHz (see The 110 MHz grade). What the host and
+the sensor see at the pins is given in the Serles-BTK interface specification.
 
 Because the chip is one flat level, there is no flat timing step across a
 hierarchy and no sharing of the IR-drop limit between levels.
@@ -1219,3 +1219,140 @@ Port budgets
      - 10 ns of setup to the first rising edge of ``spi_sck``, 5 ns of hold
      - Bounded to 10 ns from the pin to the frame logic's reset pins with
        their recovery time, since its fall releases that reset directly.
+
+
+The 110 MHz grade
+=================
+
+Release 1.2 is release 1.1 with the core clock at 110 MHz (9.091 ns) at the
+slow corner in func, capture and bist. It has the same function, pads, pad
+order and die (2,940 um, core 2,257.92 x 2,260.44 um), so it fits the board of
+the 100 MHz part. Shift keeps the 100 MHz test clock and its four 25 MHz
+groups. Each stage of the flow is built for the grade in a folder of its own by
+``make grade110-STAGE`` (for example ``grade110-place``) with the settings in
+``flow/grade110.tcl``, and the grade is signed off against its own
+configuration and limits. The 100 MHz part is built and signed off as before.
+
+.. list-table:: Clocks of the two grades
+   :header-rows: 1
+   :widths: 20 32 14 14 20
+
+   * - Clock
+     - Source
+     - At 100 MHz
+     - At 110 MHz
+     - Modes
+   * - ``clk``
+     - pad ``clk``
+     - 10 ns
+     - 9.091 ns
+     - func, capture, bist
+   * - ``clk`` (test clock)
+     - pad ``clk``
+     - 10 ns
+     - 10 ns
+     - shift
+   * - ``shift_g0`` to ``shift_g3``
+     - the four group gates
+     - 40 ns
+     - 40 ns
+     - shift
+   * - ``pix_clk``
+     - pad ``pix_clk``
+     - 12.5 to 80 ns
+     - 12.5 to 80 ns
+     - func, bist
+   * - ``spi_sck``
+     - pad ``spi_sck``
+     - 40 ns or more
+     - 40 ns or more
+     - func, bist
+   * - ``rpt_clk``
+     - divide-by-2 flop on ``clk_g3``
+     - 20 ns
+     - 18.182 ns (55 MHz)
+     - func, bist
+
+Both grades use the same constraint files, which take the core period from
+``CORE_PERIOD`` (10 ns by default, 9.091 ns in the grade's layout and
+sign-off). Every ``set_max_delay`` in every mode, shift included, is one core
+period. The shift clock stays at 10 ns, but the grade's limit on
+``set_max_delay`` is 9.091 ns in every mode. The port budgets do not change.
+The report outputs keep their 9 ns, now of an 18.182 ns ``rpt_clk`` period,
+because the receiver on the board is the same.
+
+Budgets
+-------
+
+The paths below are the ones that the shorter period makes tight. SRAM access
+times are estimates from the macro models.
+
+.. list-table:: Budgets at 9.091 ns, slow corner
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Path
+     - Budget
+     - Measure
+   * - Map read (1024 x 64 ``A_DOUT`` into its capture register)
+     - Access of 7.3 to 7.6 ns. With setup, 0.3 ns of uncertainty and 5% OCV
+       the path takes about 8.3 ns, which leaves about 0.8 ns for the wire.
+     - Each word of ``u_core.u_correction.map_word_q`` is placed beside its
+       SRAM, as the BIST flags already are.
+   * - Moment update (256 x 64 ``A_DOUT``, saturating add, the next SRAM's
+       ``A_DIN``)
+     - Access of 5.2 to 5.5 ns. Hold cells on the ``A_DIN`` end would cost
+       about 0.8 ns of the cycle.
+     - Hold is repaired on the register branches. No hold cell sits on a
+       read-to-write path.
+   * - Map BIST compare (1024 x 64 ``A_DOUT``, XOR, byte OR and clear term,
+       into the byte flag)
+     - 7.71 ns of derated access, 0.63 to 0.72 ns of cells, 0.36 ns of setup
+       and 0.3 ns of uncertainty take 9.00 to 9.09 ns, before wire and skew.
+     - The gated compare clock of the four map collars is built 0.4 ns late.
+       Their flags take only the SRAM's read data and their own state. The
+       tree stage measured 0.45 to 0.47 ns through five buffers at slow
+       (cts-110).
+   * - Report port
+     - Launched on the falling ``clk`` edge 4.545 ns after ``rpt_clk`` rises.
+       Launch to capture shrinks from 15 to 13.636 ns and the hold window
+       from 5 to 4.545 ns.
+     - About 3.2 ns of setup and 3.7 ns of hold slack are left (estimate),
+       against 4.54 and 4.18 ns measured on 1.0 (signoff-3). This slack
+       bounds the board's skew on the port.
+   * - Static IR drop
+     - About 10% more current than the 100 MHz part.
+     - Checked at sign-off against the limit of the 100 MHz part.
+
+Floorplan and placement
+-----------------------
+
+The floorplan is that of the 100 MHz part except for the moment SRAMs.
+``u_moment`` k holds record bits 64k to 64k+63, and three sums cross from one
+SRAM to the next (bits 39 to 70, 101 to 140 and 177 to 214). In release 1.0
+all four are placed R0 or MX with bit 0 at their west end. The carry of bits
+101 to 140 then runs from the east half of the lower moment channel round to
+the west end of the upper one, and placed at 9.091 ns it had -0.88 ns of slack
+(place-110). The grade places ``u_moment1`` and ``u_moment3`` MY instead of
+R0. Mirrored in x, they still face their channels, and each crossing stays at
+one end of the stack. No macro is rotated by 90 degrees.
+
+Two placement steps differ from the 100 MHz part. The macro halos become
+placement blockages before global placement, so that global placement keeps
+cells out of the keep-outs and legalization does not have to push them out.
+Setup repair may also swap pins and rebuild logic cones, and the equivalence
+check still proves the result against the RTL.
+
+What stays the same
+-------------------
+
+The uncertainty, the 5% OCV, hold at the fast corner, the insertion limit of
+3.5 ns with 0.6 ns of skew, the 8% share of hold buffers, the IR drop limit of
+2% at 1.25 times the heavier load and the 53% utilization are those of the
+100 MHz part.
+
+Every run of the 1.1 testbench passes at ``+period_ns=9.091`` (bench-110).
+The workload takes 1000 pixels per 1000 core cycles, and its worst report
+latency is 177 cycles, which is 1.61 us at 110 MHz against 1.77 us at
+100 MHz. The power window (windows 2 to 4 of ``+test=workload``, 11,070,000 to
+11,776,000 ns) is the same as for the 100 MHz part.

@@ -203,3 +203,64 @@ only shows that no repair has run yet.
      - DRC and LVS pass
      - 1.07 (52.9% utilization)
      - release-1.1.rst
+   * - clock-check-1
+     - dcc445c
+     - the project's clock check on the routing rule's clock layers, on the
+       1.0 and 1.1 final layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock-check-1.rst
+   * - test-pins-1
+     - 2f159d2
+     - reach of ``scan_en`` and ``test_mode`` on the 1.0 and 1.1 final layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - test-pins-1.rst
+   * - bench-110
+     - 08e6e9f
+     - every run of the 1.1 bench at 9.091 ns, and the power window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench-110.rst
+   * - place-110
+     - 2ab8f8c
+     - 110 MHz grade, global placement, scan stitched (second run)
+     - -0.682 (report port at ideal clocks); core paths +0.165
+     - -0.682
+     - -0.584 (no repair)
+     - not routed
+     - not routed
+     - 1.04 (52.3% utilization)
+     - place-110.rst
+   * - cts-110
+     - 2ab8f8c
+     - 110 MHz grade, clock tree and repair (second run)
+     - +0.275
+     - 0
+     - +0.101
+     - not routed
+     - not routed
+     - n/a
+     - cts-110.rst
+   * - route-110
+     - 2ab8f8c
+     - 110 MHz grade, detailed route, sign-off ECO and fill
+     - +0.233 (own extraction)
+     - 0
+     - +0.093 (own extraction)
+     - 0 congested gcell edges
+     - 0 router violations
+     - 1.09 (53.4% utilization)
+     - route-110.rst
