@@ -294,11 +294,18 @@ released-def: $(FINAL).def
 	  test "$$sum" = "$(RELEASED_DEF_SHA256)" || { echo "released-def: FAIL, the released DEF has $(RELEASED_DEF_SHA256)"; exit 1; }; \
 	  echo "released-def: pass, the DEF of release 1.0"
 
-# The three layouts are built first, and their sign-offs then run side by
-# side with a third of the cores each.
+# The three layouts are built first, 1.0 and the grade side by side. Their
+# sign-offs then run one after another with 14 cores each: three runs side by
+# side took more than the machine's 48 GB, and the kernel stopped two of them
+# (signoff-5). Each sign-off runs even if one before it failed.
 signoff:
 	$(MAKE) signoff-builds
-	$(MAKE) -j 3 signoff-1.0 signoff-eco1 signoff-110 SIGNOFF_CORES=5
+	@failed=""; \
+	$(MAKE) signoff-1.0 SIGNOFF_CORES=14 || failed="$$failed 1.0"; \
+	$(MAKE) signoff-eco1 SIGNOFF_CORES=14 || failed="$$failed 1.1"; \
+	$(MAKE) signoff-110 SIGNOFF_CORES=14 || failed="$$failed 1.2"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: 1.0, 1.1 and 1.2 signed off with the project's checks"
 signoff-builds:
 	$(MAKE) -j 2 $(GDS) $(FINAL).def grade110-build
 	$(MAKE) views eco1 eco1-views $(ECO1_SYNTH_DIR)/synth.v

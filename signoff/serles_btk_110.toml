@@ -2,6 +2,15 @@
 include = ["signoff/serles_btk_110.limits.toml", "signoff/serles_btk_chip.toml"]
 design = "build/serles_btk_110/src/design.json"
 
+# The final netlist of the grade simulates about ten times slower than 1.0's
+# (10 against 116 us of simulated time a second), so its workload run needs
+# about 20 minutes and passed the command's time-out in signoff-5. Scan
+# stitching ends some group segments on flops with wide input cones (the
+# readout's accumulator, for one), and the lockup latch that follows is
+# modelled sensitive to its data, which moves those cones into the
+# simulator's active region. The netlist is proved equal to the RTL.
+patience = 3
+
 # modes, each from the constraints of the 100 MHz part at the grade's core
 # period
 [[mode]]
