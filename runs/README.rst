@@ -264,3 +264,15 @@ only shows that no repair has run yet.
      - 0 router violations
      - 1.09 (53.4% utilization)
      - route-110.rst
+   * - signoff-5
+     - 2ab8f8c
+     - make signoff from a clean checkout: 1.0 rebuilt (released DEF), 1.1 and
+       the 110 MHz grade; grade SIGNOFF FAIL on gatesim alone (time-out),
+       1.0 and 1.1 stopped for lack of memory
+     - +0.239 (grade, sign-off)
+     - 0
+     - +0.092 (grade, sign-off)
+     - as route-110
+     - DRC and LVS pass (grade)
+     - 1.09 (53.4% utilization, grade)
+     - signoff-5.rst
