@@ -13,11 +13,43 @@ array set scan_twin {
 }
 set unscanned {u_core\.u_test_ctrl\.phase}
 
-# scan enable as it leaves its pad
-set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
-if {$scan_enable eq "NULL"} {
-  error "scan: the scan_en pad drives no net"
+# Scan enable as the core receives it
+#
+# From release 1.1 on the pin is qualified with test_mode right after its
+# pad, and the scan flops must take the qualified signal, as the functional
+# clock gates' test enables do. That net is found as the root of the
+# buffers in front of those test enables; in release 1.0 it is the pad's
+# own net.
+proc buffer_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
 }
+set roots {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]] || [string match u_core.u_test_ctrl.* [$inst getName]]} {
+    continue
+  }
+  set test_enable [[$inst findITerm SCE] getNet]
+  if {$test_enable ne "NULL"} {
+    lappend roots [[buffer_root $test_enable] getName]
+  }
+}
+set roots [lsort -unique $roots]
+if {[llength $roots] != 1} {
+  error "scan: the clock gates' test enables come from [llength $roots] nets ([join $roots {, }])"
+}
+set scan_enable [$block findNet [lindex $roots 0]]
+puts "scan: scan enable on net [$scan_enable getName]"
 
 # The scan twin has two pins more, so each flop is made anew under its own
 # name and with its own nets. Until the chains are stitched after placement,
