@@ -276,3 +276,15 @@ only shows that no repair has run yet.
      - DRC and LVS pass (grade)
      - 1.09 (53.4% utilization, grade)
      - signoff-5.rst
+   * - gatesim-110
+     - c4ab236
+     - the grade's gate-level check alone on the layout of signoff-5, with
+       ``patience = 3``: workload passes, ``+test=scanen`` fails (scan flops
+       on the raw ``scan_en`` pin), fixed at 08ba773
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - gatesim-110.rst
