@@ -219,7 +219,9 @@ of each row changes as its test or run lands.
        (late clock branches of ``flow/cts.tcl``, set in ``flow/grade110.tcl``).
      - sign-off setup of the collar paths at slow in func, capture and bist,
        and the netlist BIST simulation on the grade's final netlist
-     - open: the grade's sign-off has not run yet
+     - collar paths +0.239 ns of setup at slow and +0.148 ns of hold at
+       fast in func, capture and bist; netlist BIST passes on the grade's
+       final netlist (signoff-5)
    * - R15
      - The grade's bound on ``set_max_delay`` (9.091 ns) holds in every mode,
        but the shift constraints kept bounds of 10 ns (test-mode reset, static
@@ -227,7 +229,8 @@ of each row changes as its test or run lands.
      - serious
      - Every bound in every mode is one core period.
      - the grade's sdc and slack checks in shift
-     - open: the grade's sign-off has not run yet
+     - the sdc check passes with every bound at 9.091 ns; shift setup
+       +1.809 ns at slow (signoff-5)
    * - R16
      - At 110 MHz the report port keeps about 3.2 ns of setup and 3.7 ns of
        hold slack, against 4.54 and 4.18 ns measured on 1.0 (signoff-3). A
@@ -237,4 +240,5 @@ of each row changes as its test or run lands.
      - The integration notes give the measured 1.2 slack as the board's skew
        bound.
      - sign-off port timing of ``rpt_*`` at slow and fast
-     - open: the grade's sign-off has not run yet
+     - setup 3.13 and 3.89 ns, hold 3.69 and 3.98 ns at slow and fast
+       (signoff-5), given in the integration notes

@@ -1339,7 +1339,9 @@ one end of the stack. No macro is rotated by 90 degrees.
 
 Two placement steps differ from the 100 MHz part. The macro halos become
 placement blockages before global placement, so that global placement keeps
-cells out of the keep-outs and legalization does not have to push them out.
+cells out of the keep-outs. Legalization then moved the netlist's cells by
+2.5 um on average and 128 um at most, and the buffers that placement and
+repair added by up to 328 um (place-110).
 Setup repair may also swap pins and rebuild logic cones, and the equivalence
 check still proves the result against the RTL.
 
