@@ -540,4 +540,7 @@ Open and unchecked
   measured again on the 1.1 layout (runs/eco-1.rst); a new layout needs them
   measured again.
 * The figures of release 1.2 come from signoff-5 on the layout of the grade;
-  its supply currents and drops are given in its run record.
+  its supply currents and drops are given in its run record. That layout lets
+  ``scan_en`` act with ``test_mode`` low (runs/gatesim-110.rst), and the
+  layout built with the fix has not been measured yet, so release 1.2 is not
+  yet signed off.
