@@ -249,9 +249,9 @@ verdict [expr {$highest eq $top_layer && [$tech findLayer $lowest] ne "NULL" && 
 
 # Nets that carry a pad's signal, not inverted, through the buffers and
 # inverter pairs of repair, such as the scan_en tree.
-proc buffered_nets {net} {
-  set found [list [list $net 0]]
-  set seen [dict create $net 0]
+proc buffered_nets {net {start_inverted 0}} {
+  set found [list [list $net $start_inverted]]
+  set seen [dict create "$net $start_inverted" 1]
   for {set i 0} {$i < [llength $found]} {incr i} {
     lassign [lindex $found $i] current inverted
     foreach iterm [$current getITerms] {
@@ -276,8 +276,35 @@ proc buffered_nets {net} {
   return [lmap entry $found {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
 }
 
-# scan flops, each enabled by the scan_en pad
-set scan_enable [buffered_nets [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]]
+# Scan flops, each enabled by the core's scan enable, which the functional
+# clock gates' test enables also take: the scan_en pad's net, or from
+# release 1.1 on the AND of it and test_mode right after the pads.
+set roots {}
+foreach cell $cells {
+  if {![string match sg13g2_slgcp* [[$cell getMaster] getName]] || [string match u_core.u_test_ctrl.* [$cell getName]]} continue
+  set net [[$cell findITerm SCE] getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  lappend roots [list $net $inverted]
+}
+set roots [lsort -unique $roots]
+verdict [expr {[llength $roots] == 1}] "the clock gates' test enables come from one net ([llength $roots] found)"
+set scan_enable [buffered_nets {*}[lindex $roots 0]]
 set scan 0
 set plain {}
 set loose 0
