@@ -51,10 +51,62 @@ and SRAM models like the netlist BIST's, gave::
   final netlist of signoff-5 (2ab8f8c):  ERROR 511451.8 ns scanen: space 2 address 0017 reads 00000000, model 0000a185 ... BENCH FAIL
   placed netlist with the fix (08ba773): run scanen: 6 windows, 6 reports, no errors, BENCH PASS
 
+The floorplan and scan check (``make check``, also run by CI) took the
+scan_en pad's net and its buffers as the only right scan enable, and so had
+passed the grade's placed layout with its flops on the raw pin. It now takes
+the net that the functional clock gates' test enables come from, through
+buffers and inverters (commit 7277899)::
+
+  1.0, placed:                          check: pass every scan flop enabled by scan_en (0 not)
+  grade, placed with the fixed swap:    check: pass every scan flop enabled by scan_en (0 not)
+  grade, placed layout of signoff-5:    check: FAIL every scan flop enabled by scan_en (8638 not)
+
+Rebuild of the grade with the fix
+---------------------------------
+
+make rebuilt the grade from the scan swap on at commit 08ba773 (working
+build, ``make grade110-gds grade110-views grade110-timing``). The scan enable
+net now carries 8,640 more loads, so placement and repair differ a little
+from run place-110:
+
+.. list-table:: The grade before and after the fixed swap, own extraction
+   :header-rows: 1
+
+   * - Stage
+     - Layout of signoff-5
+     - Layout with the fix
+   * - Legalization, netlist cells (mean, max)
+     - 2.5 um, 128 um
+     - 2.4 um, 177 um
+   * - Legalization, added buffers (max)
+     - 328 um
+     - 383 um
+   * - Placed func WNS, core paths
+     - +0.165 ns
+     - +0.124 ns
+   * - Placed shift WNS (test-mode reset before its tree)
+     - -0.429 ns
+     - -1.111 ns
+   * - Global route after repair, setup and hold
+     - +0.333, +0.100 ns
+     - +0.366, +0.100 ns
+   * - Sign-off ECO, setup and hold
+     - +0.233, +0.093 ns
+     - +0.264, +0.101 ns
+   * - Late collar branches at slow
+     - 0.449 to 0.471 ns
+     - 0.471 ns
+   * - Router violations after fill
+     - 0
+     - 0
+
+The same scratch simulation on the final netlist of the rebuilt layout
+(``12_fill.v``) ended ``run scanen: 6 windows, 6 reports, no errors`` and
+``BENCH PASS``. Its views and picture are committed (commit d2d66c2).
+
 Not done
 --------
 
-The grade's layout with the fix has not been through the sign-off command,
-so its gate-level check, and every figure of signoff-5, rest on the layout
-of 2ab8f8c. The scratch simulation ran on the placed netlist, not the final
-one.
+The rebuilt layout has not been through the sign-off command or the
+project's sign-off checks, so every figure of signoff-5 rests on the layout
+of 2ab8f8c, and the grade is not signed off.
