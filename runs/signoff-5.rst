@@ -125,6 +125,12 @@ then ran their project checks, which all passed except those that read the
 sign-off report (``ir-shift`` for both and ``pad-currents`` for 1.1). The
 sign-off of the grade went on alone and is the one above.
 
+Afterwards, on the same build and commit, ``signoff run`` of the 1.0 and 1.1
+configurations with ``--only lock,rebuilt,sdc,exceptions,constrained,slack,
+electrical,clocks,crossings`` and five cores each passed all nine groups for
+both (SIGNOFF PARTIAL, 9 passed), so their constraints and configurations
+read as before.
+
 Changes after this run
 ----------------------
 
