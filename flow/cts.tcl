@@ -407,6 +407,17 @@ proc lift_clock_input {input below target reach} {
     if {[distance_um [$driver_iterm getInst] [$input getInst]] > $reach} {
       continue
     }
+    # A net that already drives as many loads as the cells' fanout limit
+    # allows takes no more.
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads >= 8} {
+      continue
+    }
     set error [expr {abs([clock_pin_arrival $driver_iterm fall] - $::fall_offset + $below - $target)}]
     if {$error < $best_error} {
       set best_error $error
