@@ -102,11 +102,23 @@ from run place-110:
 
 The same scratch simulation on the final netlist of the rebuilt layout
 (``12_fill.v``) ended ``run scanen: 6 windows, 6 reports, no errors`` and
-``BENCH PASS``. Its views and picture are committed (commit d2d66c2).
+``BENCH PASS``.
+
+``signoff run --only slack,electrical`` on that layout then failed the
+fanout limit in every mode and corner (``clkbuf_leaf_4__000677_/X 9 (at
+most 8)``): the tree stage lifts each lockup latch up its branch to the net
+whose arrival fits best, and three latches of group 2 went onto one leaf
+with five sinks. The lift now passes over a net with 8 loads (commit
+56045d1), and make rebuilt the released 1.0 DEF (8533d90f...29907e) with it.
+Rebuilt once more, the grade's ECO stage ends at +0.290 ns setup and
++0.093 ns hold, and ``signoff run --only electrical,slack`` passed both
+groups (37 and 75 items): setup +0.318 ns, hold +0.092 ns, shift setup
++1.730 ns. Its views and picture are committed.
 
 Not done
 --------
 
-The rebuilt layout has not been through the sign-off command or the
-project's sign-off checks, so every figure of signoff-5 rests on the layout
-of 2ab8f8c, and the grade is not signed off.
+The rebuilt layout has been through only the slack and electrical groups of
+the sign-off command, and not through the project's sign-off checks, so
+every other figure of signoff-5 rests on the layout of 2ab8f8c, and the grade
+is not signed off.
