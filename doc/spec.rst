@@ -1358,3 +1358,44 @@ The workload takes 1000 pixels per 1000 core cycles, and its worst report
 latency is 177 cycles, which is 1.61 us at 110 MHz against 1.77 us at
 100 MHz. The power window (windows 2 to 4 of ``+test=workload``, 11,070,000 to
 11,776,000 ns) is the same as for the 100 MHz part.
+
+Latency and least gap at 110 MHz
+--------------------------------
+
+The cycle counts of Report latency and Least gap between windows do not
+change; only the core cycle does. The pixel side's 2 T_pix is a longer share
+of the shorter cycle: at 80 MHz the worst latency is 181.75 core cycles at
+N = 128, and at 12.5 MHz it is 196.6 cycles, so the 200-cycle bound still
+holds down to the lowest supported pixel clock (1.65 us at 110 MHz with 80
+MHz pixels). With 9.091 ns in place of 10 ns the bounds of the least gap are::
+
+    processed          G >= (37 + N + B) x 9.091 ns - (2 P_L + 2) T_pix
+    dropped            G <  (26 + N + B) x 9.091 ns - (2 P_L + 2) T_pix
+
+and each SPI record read that meets either pass adds 9.091 ns. The worst case
+N = R = 128 gives 5.03 us - (2 P_L + 2) T_pix.
+
+.. list-table:: Least gap G_min at 110 MHz for N = R = 128 and P_L = W + 1
+   :header-rows: 1
+
+   * - W
+     - 8
+     - 32
+     - 64
+     - 128
+     - 200 and more
+   * - 80 MHz
+     - 4.78 us
+     - 4.18 us
+     - 3.38 us
+     - 1.78 us
+     - none
+   * - 12.5 MHz
+     - 3.43 us
+     - none
+     - none
+     - none
+     - none
+
+These figures follow from the cycle counts above by arithmetic; no bench run
+measures a least gap at 110 MHz.
