@@ -295,26 +295,17 @@ released-def: $(FINAL).def
 	  echo "released-def: pass, the DEF of release 1.0"
 
 # The three layouts are built first, 1.0 and the grade side by side. Their
-# sign-offs then run in two lanes side by side: 1.0 and then 1.1 with 7
-# cores, and the grade with 8. Three sign-offs side by side took more than
-# the machine's 48 GB, and the kernel stopped two of them (signoff-5); one
-# alone peaked at 24 GB, and its last hour is a single-threaded rule deck
-# (signoff-6). Each lane writes its own log, and each sign-off runs even if
-# one before it failed.
-SIGNOFF_LANES = $(OUT)/signoff-lanes
+# sign-offs then run with 14 cores each, each starting once the one before it
+# has passed its layout-versus-schematic step and has only its single-threaded
+# rule deck left (flow/signoff_schedule.sh): three side by side took more than
+# the machine's 48 GB (signoff-5), and by the step times of signoff-6 one
+# after another would take about six hours. Each sign-off runs even if one
+# before it failed, and each writes its own log.
 signoff:
 	$(MAKE) signoff-builds
-	@mkdir -p $(SIGNOFF_LANES); rm -f $(SIGNOFF_LANES)/*; \
-	echo "signoff: lane 1.0 and 1.1 in $(SIGNOFF_LANES)/100.log, lane 1.2 in $(SIGNOFF_LANES)/110.log"; \
-	( $(MAKE) signoff-1.0 SIGNOFF_CORES=7 || echo 1.0 >> $(SIGNOFF_LANES)/failed; \
-	  $(MAKE) signoff-eco1 SIGNOFF_CORES=7 || echo 1.1 >> $(SIGNOFF_LANES)/failed ) \
-	  > $(SIGNOFF_LANES)/100.log 2>&1 & \
-	( $(MAKE) signoff-110 SIGNOFF_CORES=8 || echo 1.2 >> $(SIGNOFF_LANES)/failed ) \
-	  > $(SIGNOFF_LANES)/110.log 2>&1 & \
-	wait; \
-	cat $(SIGNOFF_LANES)/100.log $(SIGNOFF_LANES)/110.log; \
-	if [ -s $(SIGNOFF_LANES)/failed ]; then echo "signoff: failed:" $$(cat $(SIGNOFF_LANES)/failed); exit 1; fi; \
-	echo "signoff: 1.0, 1.1 and 1.2 signed off with the project's checks"
+	MAKE="$(MAKE)" flow/signoff_schedule.sh $(OUT)/signoff-schedule \
+	  1.0 "signoff-1.0 SIGNOFF_CORES=14" 1.1 "signoff-eco1 SIGNOFF_CORES=14" \
+	  1.2 "signoff-110 SIGNOFF_CORES=14"
 signoff-builds:
 	$(MAKE) -j 2 $(GDS) $(FINAL).def grade110-build
 	$(MAKE) views eco1 eco1-views $(ECO1_SYNTH_DIR)/synth.v
