@@ -17,20 +17,20 @@ serles_btk,timed_endpoints,82700
 serles_btk,wire_length_um,4.41064e+06
 serles_btk_110,bench_pixels_per_kcycle,1000
 serles_btk_110,bench_report_latency_cycles,177
-serles_btk_110,cell_area_um2,1.09264e+06
+serles_btk_110,cell_area_um2,1.08517e+06
 serles_btk_110,core_area_um2,5.10389e+06
 serles_btk_110,die_area_um2,8.6436e+06
-serles_btk_110,excepted_endpoints,10064
+serles_btk_110,excepted_endpoints,10140
 serles_btk_110,exceptions,33
-serles_btk_110,hold_slack_ns,0.091613
+serles_btk_110,hold_slack_ns,0.092476
 serles_btk_110,max_delays_ns,9.091
 serles_btk_110,multicycles,3
 serles_btk_110,period_ns,9.091
-serles_btk_110,power_mw,38.7565
-serles_btk_110,setup_slack_ns,0.238822
+serles_btk_110,power_mw,38.4534
+serles_btk_110,setup_slack_ns,0.317747
 serles_btk_110,synth_cells,54854
-serles_btk_110,timed_endpoints,82703
-serles_btk_110,wire_length_um,4.41304e+06
+serles_btk_110,timed_endpoints,82701
+serles_btk_110,wire_length_um,4.44181e+06
 serles_btk_eco1,bench_pixels_per_kcycle,1000
 serles_btk_eco1,bench_report_latency_cycles,177
 serles_btk_eco1,cell_area_um2,1.06736e+06
