@@ -219,9 +219,10 @@ of each row changes as its test or run lands.
        (late clock branches of ``flow/cts.tcl``, set in ``flow/grade110.tcl``).
      - sign-off setup of the collar paths at slow in func, capture and bist,
        and the netlist BIST simulation on the grade's final netlist
-     - collar paths +0.239 ns of setup at slow and +0.148 ns of hold at
+     - collar paths +0.359 ns of setup at slow and +0.176 ns of hold at
        fast in func, capture and bist; netlist BIST passes on the grade's
-       final netlist (signoff-5)
+       final netlist (signoff-6; +0.239 and +0.148 ns on the layout of
+       signoff-5)
    * - R15
      - The grade's bound on ``set_max_delay`` (9.091 ns) holds in every mode,
        but the shift constraints kept bounds of 10 ns (test-mode reset, static
@@ -230,7 +231,7 @@ of each row changes as its test or run lands.
      - Every bound in every mode is one core period.
      - the grade's sdc and slack checks in shift
      - the sdc check passes with every bound at 9.091 ns; shift setup
-       +1.809 ns at slow (signoff-5)
+       +1.730 ns at slow (signoff-6)
    * - R16
      - At 110 MHz the report port keeps about 3.2 ns of setup and 3.7 ns of
        hold slack, against 4.54 and 4.18 ns measured on 1.0 (signoff-3). A
@@ -240,5 +241,5 @@ of each row changes as its test or run lands.
      - The integration notes give the measured 1.2 slack as the board's skew
        bound.
      - sign-off port timing of ``rpt_*`` at slow and fast
-     - setup 3.13 and 3.89 ns, hold 3.69 and 3.98 ns at slow and fast
-       (signoff-5), given in the integration notes
+     - setup 3.07 and 3.87 ns, hold 3.91 and 4.05 ns at slow and fast
+       (signoff-6), given in the integration notes

@@ -470,20 +470,20 @@ Function, registers, supplies and the pin list are those of release 1.1.
      - 177 cycles, 1.61 us
    * - Setup slack of ``rpt_data`` and ``rpt_valid``, slow and fast
      - 4.54 and 5.29 ns
-     - 3.13 and 3.89 ns
+     - 3.07 and 3.87 ns
    * - Hold slack of ``rpt_data`` and ``rpt_valid``, slow and fast
      - 4.18 and 4.43 ns
-     - 3.69 and 3.98 ns
+     - 3.91 and 4.05 ns
 
 The report port budget at the pins stays as it is: the data are valid at
 least 9 ns before the next rising edge of ``rpt_clk`` and held at least 0 ns
 after it, because the receiver on the board is the same. The shorter period
-leaves less slack over that budget, so a board that spends more than 3.1 ns
-of skew between ``rpt_clk`` and its data against setup, or more than 3.6 ns
+leaves less slack over that budget, so a board that spends more than 3.0 ns
+of skew between ``rpt_clk`` and its data against setup, or more than 3.9 ns
 against hold, works with a 1.1 part and fails with a 1.2 part. Boards that
 take both grades must keep within the 1.2 figures.
 
-.. list-table:: Slack over the budgets at the pins of release 1.2 (signoff-5, func)
+.. list-table:: Slack over the budgets at the pins of release 1.2 (signoff-6, func)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -491,26 +491,26 @@ take both grades must keep within the 1.2 figures.
      - Slow corner
      - Fast corner
    * - setup of ``pix_data``, ``pix_fval``, ``pix_lval`` to ``pix_clk``
-     - 4.66 ns
-     - 6.15 ns
+     - 3.91 ns
+     - 5.85 ns
    * - hold of the same inputs
-     - 0.86 ns
-     - 0.36 ns
+     - 1.35 ns
+     - 0.57 ns
    * - setup of ``rpt_data`` and ``rpt_valid`` at ``rpt_clk``, into 5 pF
-     - 3.13 ns
-     - 3.89 ns
+     - 3.07 ns
+     - 3.87 ns
    * - hold of ``rpt_data`` and ``rpt_valid``, into 5 pF
-     - 3.69 ns
-     - 3.98 ns
+     - 3.91 ns
+     - 4.05 ns
    * - setup of ``spi_mosi`` to the rising ``spi_sck`` edge
-     - 5.05 ns
-     - 5.50 ns
+     - 5.08 ns
+     - 5.52 ns
    * - setup of ``spi_miso`` at the host, into 5 pF
-     - 19.13 ns
-     - 22.97 ns
+     - 18.73 ns
+     - 22.86 ns
    * - hold of ``spi_miso`` at the host, into 5 pF
-     - 5.66 ns
-     - 2.09 ns
+     - 5.99 ns
+     - 2.19 ns
 
 The grade's hand-off views are built by ``make grade110-views`` into
 ``build/serles_btk_110/views/`` and committed in ``views/1.2``. Its timing
@@ -519,9 +519,9 @@ models are written at the grade's core period.
 The test pins follow the rule of the interface specification in every
 release: ``scan_en`` and ``test_mode`` change only while ``clk`` is stopped,
 at least 40 ns after the last edge and before the next one. On the 1.2
-layout ``scan_en`` reaches its last load 12.09 ns after the pin at the slow
-corner and ``test_mode`` 11.01 ns (``make grade110-check-test-pins``, run
-route-110).
+layout ``scan_en`` reaches its last load 7.68 ns after the pin at the slow
+corner and ``test_mode`` 10.40 ns (``make grade110-check-test-pins`` in
+signoff-6).
 
 
 Open and unchecked
@@ -539,8 +539,7 @@ Open and unchecked
 * Any figure here comes from signoff-3 on the layout of commit acdf788 and was
   measured again on the 1.1 layout (runs/eco-1.rst); a new layout needs them
   measured again.
-* The figures of release 1.2 come from signoff-5 on the layout of the grade;
-  its supply currents and drops are given in its run record. That layout lets
-  ``scan_en`` act with ``test_mode`` low (runs/gatesim-110.rst), and the
-  layout built with the fix has not been measured yet, so release 1.2 is not
-  yet signed off.
+* The figures of release 1.2 come from signoff-6 on the layout of the grade
+  built with the fixed scan swap; its supply currents and drops are given in
+  that run's record. The grade ended SIGNOFF PASS there, but its release run
+  has not been made yet (README, Status).

@@ -288,3 +288,16 @@ only shows that no repair has run yet.
      - n/a
      - n/a
      - gatesim-110.rst
+   * - signoff-6
+     - 769dee1 (grade at f0af1c8)
+     - make signoff from a clean checkout, sign-offs run as the separate
+       targets: 1.0 rebuilt (released DEF), 1.1 SIGNOFF PASS, grade SIGNOFF
+       PASS with every project check; 1.0's first sign-off killed in its
+       rule deck after 28 groups passed
+     - +0.318 (grade, sign-off)
+     - 0
+     - +0.092 (grade, sign-off)
+     - none
+     - DRC and LVS pass (1.1, grade)
+     - 1.09 (53.2% utilization, grade)
+     - signoff-6.rst
