@@ -196,7 +196,9 @@ Changes after this run
   are in their heavy part together. By the step times above the three then
   take about 1 h + 1 h + 2 h after the 28 minutes of builds, where one after
   another they take about six hours. This schedule has not yet run from a
-  clean checkout.
+  clean checkout. With a stand-in for make that failed the 1.1 target, it
+  started the next target after the 1.0 stand-in printed its LVS line, ran
+  all three, named 1.1 as failed and exited with status 1.
 - ``tb/pending`` is removed: nothing is open.
 
 Not run
