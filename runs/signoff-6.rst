@@ -170,9 +170,18 @@ rule deck: lock, rebuilt, design, size, structure, placement, antenna,
 bench, grid, equiv, coverage, parasitics, electrical, slack, crossings,
 corners, macros, exceptions, clocks, constrained, sdc, gatesim, routing,
 power, ir, mutants, rtl and lvs (``frozen`` not applicable). Its drc group
-and its project checks did not run. The second sign-off of 1.0, started at
-18:52, had not ended when this record was written; see the README's status
-for its result.
+and its project checks did not run. The second sign-off of 1.0, with 14
+cores from 18:52, ended at 20:40::
+
+  PASS  lvs          30 of 30 items passed, 3478 s
+  PASS  drc          3 of 3 items passed, 6179 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS serles_btk: 31 passed; not applicable: frozen, levels, faults
+
+Its project checks were still running when this record was written
+(clock insertion 2.672 ns and the area check had passed), and their end was
+not recorded.
 
 Memory and time
 ---------------
