@@ -293,7 +293,8 @@ only shows that no repair has run yet.
      - make signoff from a clean checkout, sign-offs run as the separate
        targets: 1.0 rebuilt (released DEF), 1.1 SIGNOFF PASS, grade SIGNOFF
        PASS with every project check; 1.0's first sign-off killed in its
-       rule deck after 28 groups passed, the second SIGNOFF PASS
+       rule deck after 28 groups passed, the second SIGNOFF PASS with every
+       project check
      - +0.318 (grade, sign-off)
      - 0
      - +0.092 (grade, sign-off)
