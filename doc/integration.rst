@@ -541,5 +541,5 @@ Open and unchecked
   measured again.
 * The figures of release 1.2 come from signoff-6 on the layout of the grade
   built with the fixed scan swap; its supply currents and drops are given in
-  that run's record. The grade ended SIGNOFF PASS there, but its release run
-  has not been made yet (README, Status).
+  that run's record. The grade ended SIGNOFF PASS there, and its release run
+  on the same build ended SIGNOFF PASS (runs/release-1.2.rst).

@@ -302,3 +302,14 @@ only shows that no repair has run yet.
      - DRC and LVS pass (1.1, grade)
      - 1.09 (53.2% utilization, grade)
      - signoff-6.rst
+   * - release-1.2
+     - 8372fb1
+     - signoff run of the grade's configuration with the release bars, on
+       the grade's layout of signoff-6
+     - +0.318 (sign-off)
+     - 0
+     - +0.092 (sign-off)
+     - as signoff-6
+     - DRC and LVS pass
+     - 1.09 (53.2% utilization)
+     - release-1.2.rst
