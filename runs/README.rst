@@ -313,3 +313,15 @@ only shows that no repair has run yet.
      - DRC and LVS pass
      - 1.09 (53.2% utilization)
      - release-1.2.rst
+   * - signoff-7
+     - f9e12f1
+     - one make signoff from a clean checkout, the three sign-offs on the
+       schedule of flow/signoff_schedule.sh: 1.0 (released DEF), 1.1 and the
+       grade SIGNOFF PASS with every project check, in 3 h 55 min
+     - +0.318 (grade, sign-off)
+     - 0
+     - +0.092 (grade, sign-off)
+     - none
+     - DRC and LVS pass (all three)
+     - 1.09 (53.2% utilization, grade)
+     - signoff-7.rst
