@@ -67,6 +67,13 @@ The inputs that the report names include the final GDS
 The project's checks on the grade's layout ran in signoff-6 and were not run
 again here, since the layout is the same build.
 
+The release run preceded signoff-7, the first single ``make signoff`` from a
+clean checkout (commit f9e12f1) that ran all three sign-offs: it ended SIGNOFF
+PASS for 1.0, 1.1 and the grade with every project check passing, rebuilt
+the grade's filled DEF with the same sha256 (b618f0a9...2744e7), and its
+record check found every figure of the grade again. The release run was not
+repeated on the build of signoff-7.
+
 Known weaknesses that the release goes out with are those of 1.1
 (runs/release-1.1.rst) and those listed under the grade in
 ``doc/integration.rst`` and ``doc/design_review.rst`` (R14 to R16): the
