@@ -107,7 +107,7 @@ Clocks
    * - ``spi_sck``
      - in
      - 25 MHz at most
-     - low when idle, runs only while ``spi_cs_n`` is low (SPI mode 0)
+     - low when idle, rises only while ``spi_cs_n`` is low (SPI mode 0)
    * - ``rpt_clk``
      - out
      - 50 MHz (``clk`` / 2)

@@ -78,7 +78,7 @@ All timing is at the pins. A cycle is a core cycle of 10 ns.
      - sg13g2_IOPadIn
      - north
      - host clock
-     - 25 MHz at most, low when idle, runs only while ``spi_cs_n`` is low
+     - 25 MHz at most, low when idle, rises only while ``spi_cs_n`` is low
    * - ``spi_cs_n``
      - in
      - sg13g2_IOPadIn
@@ -165,17 +165,18 @@ The sensor must meet these rules:
 * ``pix_lval`` is low for at least one pixel clock between lines.
 * ``pix_fval`` is low for at least 16 pixel clocks between frames.
 * Every line of a frame that holds window rows is at least ``WIN_COL`` + W
-  pixels long. A shorter one aborts the window (see below).
+  pixels long. A shorter one aborts the window once it has begun (see below).
 
 ``WIN_COL`` and ``WIN_ROW`` range from 0 to 4095, and a window may reach past
 sensor row or column 4095 (the port counts up to 8191).
 
 A window begins with its first pixel. A frame that ends after that and before
-the window's last pixel, or a window line that ends before the window's last
-column, aborts the window. The abort is seen when ``pix_fval`` or ``pix_lval``
-falls. The window gives no report, ``STATUS[6]`` is set and ``PERF_PIXELS``
+the window's last pixel, or a window line that ends after that and before the
+window's last column, aborts the window. The abort is seen when ``pix_fval``
+or ``pix_lval`` falls. The window gives no report, ``STATUS[6]`` is set and ``PERF_PIXELS``
 counts the pixels taken. A frame that ends before the window's first pixel gives
-no window: no pixel enters the core and ``STATUS`` does not change. In both
+no window: no pixel enters the core and ``STATUS`` does not change. So does a
+frame whose line of window row 0 ends before the window's first column. In both
 cases the frame that follows is taken normally.
 
 For example, take an 8 x 8 window. If ``pix_fval`` falls while ``pix_lval`` stays
@@ -324,7 +325,8 @@ lose it.
      - 40 ns
 
 All times are at the pins. Header bit 15 on ``spi_mosi`` must meet the same
-setup to edge 1 as every later bit meets to its own edge.
+setup to edge 1 as every later bit meets to its own edge. ``spi_sck`` may fall
+before or after the rise of ``spi_cs_n``.
 
 The setup and the hold come from the way the frame logic is reset. While
 ``spi_cs_n`` is high, the bit counter, the header state and the shift registers
@@ -439,7 +441,8 @@ record word is read from the half that is readable at that moment, a burst that
 spans the switch returns older words from one window and later words from the
 next. The host checks ``LAST_LABELS[27:16]`` before and after a burst to see
 that it did not. After ``rst_n`` and before the first window's readout ends,
-``LAST_LABELS`` is 0 and the records hold undefined data.
+``LAST_LABELS`` is 0 and the records hold the data of earlier windows, undefined
+after power-up.
 
 
 Registers
@@ -566,18 +569,22 @@ Registers are 32 bits. Unlisted bits read 0 and ignore writes.
      - PERF_FIFO_CYCLES
      - R, write clears
      - 0
-     - [31:0] core cycles in which the pixel FIFO held a pixel
+     - [31:0] core cycles in which the pixel FIFO held an entry, a pixel or the
+       marker of an abort
 
 Register behaviour:
 
 * ``RUN`` = 1 lets the sensor port take frames. Clearing it lets a window whose
   first pixel has already entered finish. A frame that has started but whose
-  window has not yet begun gives no window.
+  window has not yet begun gives no window. If ``RUN`` is set again before that
+  window begins, the frame may give its window or not.
 * ``PIX_RESET`` = 1 holds the pixel path in reset (see Resets).
 * ``BIST_START`` is taken only while ``RUN`` is 0, ``STATUS[0]`` is 0 and BIST
   is not running, and only from a write that leaves ``RUN`` at 0. Otherwise it
   is ignored.
 * ``RESEED`` makes the next window a seed window, like a ``WIN_SIZE`` write.
+* A read of ``WIN_COL`` or ``WIN_ROW`` returns the value last written,
+  committed or not.
 * ``TRACK_CLEAR`` makes all tracks inactive, after the track update and report
   in progress, if any.
 * ``WIN_SIZE``, ``RUN`` and ``PIX_RESET`` apply to frames whose ``pix_fval``
@@ -602,9 +609,10 @@ Register behaviour:
   4096).
   ``LAST_LABELS`` changes when a window's second readout pass ends.
 * A write of any value clears ``PERF_PIXELS`` or ``PERF_FIFO_CYCLES``. A count in
-  the same cycle is lost. Both wrap at 2^32. Because a pixel leaves the FIFO in
+  the same cycle is lost. Both wrap at 2^32. Because an entry leaves the FIFO in
   every cycle in which it holds one, 1000 x ``PERF_PIXELS`` /
-  ``PERF_FIFO_CYCLES`` is 1000 over any window.
+  ``PERF_FIFO_CYCLES`` is 1000 over any window that is not aborted. Each abort
+  by the sensor adds one cycle.
 
 
 Memory BIST
@@ -623,8 +631,9 @@ start) and stays high until the next start. Each collar skips addresses at or
 above its macro's depth. A two-port macro is written through port A and read
 through port B. The collar compares the data read one cycle after each read
 with all zeros or all ones, inverted when ``BIST_INVERT`` is 1, and keeps a
-sticky flag. ``bist_fail`` is the OR of the flags and can rise before
-``bist_done``. ``BIST_RESULT`` holds the flag of each macro. With
+sticky flag. ``BIST_INVERT`` acts in every cycle, so a write of ``CTRL`` during
+BIST changes the compare from then on. ``bist_fail`` is the OR of the flags and
+can rise before ``bist_done``. ``BIST_RESULT`` holds the flag of each macro. With
 ``BIST_INVERT`` = 1 all macros fail, so ``BIST_RESULT`` reads 0x7FF.
 
 While BIST runs, the registers stay accessible and the sensor port takes no

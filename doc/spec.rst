@@ -99,6 +99,9 @@ A window is *complete* when the labeler has passed its last pixel to
 point discards the window. After it, the window's last record writes, readout,
 track update and report always run to the end. Readout itself starts when
 ``moments`` has written the last record, at most 5 cycles after ``lb_eow``.
+A dropped window is never complete. The labeler discards its beats at its
+input, and until the last of them has passed, a pixel path reset or an abort
+marker aborts it and sets ``STATUS[6]``, as for a window that was taken.
 
 
 Units
@@ -132,10 +135,12 @@ When a frame or a window line ends before the window's last pixel, the port
 writes one entry with only ``abort`` set. A frame that ends early is noticed
 when ``pix_fval`` falls, and a window line that ends before the window's last
 column when ``pix_lval`` falls. A window opens only at its first pixel, so a
-frame that ends before that pixel writes nothing at all.
+frame that ends before that pixel, or whose line of window row 0 ends before
+the window's first column, writes nothing at all.
 The core stages treat ``px_abort`` like a pixel path reset for that window.
-After any reset of the pixel side, and while ``RUN`` is 0 or BIST runs, the port
-ignores the sensor. It starts again only after it has seen ``pix_fval`` low.
+After any reset of the pixel side, the port ignores the sensor until it has
+seen ``pix_fval`` low. While ``RUN`` is 0 or BIST runs, it starts no frame and
+opens no window.
 
 correction
 ----------
@@ -624,7 +629,7 @@ Clocks
      - 12.5 to 80 ns
      - func, bist
    * - ``spi_sck``
-     - pad ``spi_sck``, runs only within a frame
+     - pad ``spi_sck``, rises only within a frame
      - 40 ns or more
      - func, bist
    * - ``rpt_clk``
@@ -692,7 +697,8 @@ mode the resets come straight from ``rst_n``.
      - Everything: registers to their reset values, tracks, window count,
        STATUS, BIST state, both sides of the FIFO, the SPI frame logic and its
        held request, the shift phase counter. ``rpt_clk`` is held low.
-     - SRAM contents (kept, but not relied on)
+     - SRAM words, as last written. A write under way when ``rst_n`` falls
+       can leave its word undefined.
      - 200 ns low
    * - ``CTRL.PIX_RESET`` (pixel path)
      - The pixel side (``rst_pix_n``), the FIFO read side, and the window in
