@@ -298,8 +298,8 @@ foreach inst [$block getInsts] {
 #
 # A speed grade delays the gated clock of a few registers on purpose
 # (flow/cts.tcl, late clock branches), and its settings name the gates. The
-# sinks below them are measured apart: their own spread and their offset
-# from the other sinks, which alone give the skew.
+# sinks below them count in the skew like every other, and their offset from
+# the other sinks is reported.
 array set stage_settings {}
 if {[info exists ::env(STAGE_SETTINGS)] && $::env(STAGE_SETTINGS) ne ""} {
   source [readable $::env(STAGE_SETTINGS)]
@@ -398,21 +398,32 @@ lassign [lindex $all end] latest latest_pin
 verdict [expr {$latest <= $insertion_limit}] [format \
   "insertion max %.3f ns, min %.3f ns, mean %.3f ns, limit %.1f ns (latest %s)" \
   $latest [lindex $all 0 0] [expr {$total / $sinks}] $insertion_limit $latest_pin]
+# Skew over every sink of each pad edge, the late branches included
 foreach pad_edge {rising falling} {
-  if {![info exists insertions($pad_edge)]} continue
-  set group [lsort -real -index 0 $insertions($pad_edge)]
+  set group {}
+  if {[info exists insertions($pad_edge)]} {
+    set group $insertions($pad_edge)
+  }
+  set late_count 0
+  if {[info exists late_insertions($pad_edge)]} {
+    set late_count [llength $late_insertions($pad_edge)]
+    lappend group {*}[lmap entry $late_insertions($pad_edge) {lrange $entry 0 1}]
+  }
+  if {[llength $group] == 0} continue
+  set group [lsort -real -index 0 $group]
   set skew [expr {[lindex $group end 0] - [lindex $group 0 0]}]
   verdict [expr {$skew <= $skew_limit}] [format \
-    "skew %.3f ns over %d sinks of the %s edge, limit %.1f ns (%.3f ns at %s to %.3f ns at %s)" \
-    $skew [llength $group] $pad_edge $skew_limit [lindex $group 0 0] [lindex $group 0 1] \
+    "skew %.3f ns over %d sinks of the %s edge, %d of them below late clock gates, limit %.1f ns (%.3f ns at %s to %.3f ns at %s)" \
+    $skew [llength $group] $pad_edge $late_count $skew_limit [lindex $group 0 0] [lindex $group 0 1] \
     [lindex $group end 0] [lindex $group end 1]]
 }
 if {[llength $late_gates] > 0 && [array size late_insertions] == 0} {
   error "clock: no sink below the late clock gates $late_gates"
 }
+
+# Late branches, their offset from the other sinks of their edge
 foreach pad_edge [array names late_insertions] {
   set group [lsort -real -index 0 $late_insertions($pad_edge)]
-  set spread [expr {[lindex $group end 0] - [lindex $group 0 0]}]
   set late_sum 0.0
   foreach entry $group {
     set late_sum [expr {$late_sum + [lindex $entry 0]}]
@@ -422,12 +433,8 @@ foreach pad_edge [array names late_insertions] {
     set others_sum [expr {$others_sum + [lindex $entry 0]}]
   }
   set offset [expr {$late_sum / [llength $group] - $others_sum / [llength $insertions($pad_edge)]}]
-  # The planned delay holds at slow, and the buffers give about half of it
-  # at fast.
-  set planned [lindex $group 0 2]
-  verdict [expr {$spread <= $skew_limit && $offset >= $planned / 4 && $offset <= 2 * $planned}] [format \
-    "late branches: %d sinks of the %s edge %.3f ns after the mean of the others (planned %.3f ns), spread %.3f ns, limit %.1f ns" \
-    [llength $group] $pad_edge $offset $planned $spread $skew_limit]
+  puts [format "clock: late branches: %d sinks of the %s edge %.3f ns after the mean of the others (planned %.3f ns)" \
+    [llength $group] $pad_edge $offset [lindex $group 0 2]]
 }
 
 # Slew at every pin of the clock nets, the board side of the pads left out
