@@ -13,7 +13,7 @@ DESIGN_JSON ?= design.json
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 MODES := func shift capture bist
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
@@ -34,6 +34,9 @@ export CORE_PERIOD
 endif
 ifdef STAGE_SETTINGS
 export STAGE_SETTINGS
+endif
+ifdef CLK_DUTY_MIN
+export CLK_DUTY_MIN
 endif
 
 .PHONY: synth floorplan place early check timing equiv scan random-start ci clean FORCE
@@ -285,7 +288,7 @@ SIGNOFF_DIR := $(OUT)/signoff
 SIGNOFF_ARGS ?=
 SIGNOFF_NAME ?= 1.0
 PADS_CHECK ?= pads
-.PHONY: signoff signoff-builds signoff-1.0 signoff-layout released-def layout-picture
+.PHONY: signoff signoff-released signoff-builds signoff-1.0 signoff-layout released-def layout-picture
 
 # Release 1.0 rebuilt must give the final DEF that was signed off.
 RELEASED_DEF_SHA256 ?= 8533d90f6008a2d15e4f29cec7f443278936ed7b757e23fa9fcbbe876c29907e
@@ -294,16 +297,22 @@ released-def: $(FINAL).def
 	  test "$$sum" = "$(RELEASED_DEF_SHA256)" || { echo "released-def: FAIL, the released DEF has $(RELEASED_DEF_SHA256)"; exit 1; }; \
 	  echo "released-def: pass, the DEF of release 1.0"
 
-# The three layouts are built first, 1.0 and the grade side by side. Their
-# sign-offs then run with 14 cores each, each starting once the one before it
-# has passed its layout-versus-schematic step and has only its single-threaded
-# rule deck left (flow/signoff_schedule.sh): three side by side took more than
-# the machine's 48 GB (signoff-5), and by the step times of signoff-6 one
-# after another would take about six hours. Each sign-off runs even if one
-# before it failed, and each writes its own log.
+# The layouts of release 1.3 are built side by side, then signed off with 14
+# cores each, the second starting once the first has passed its
+# layout-versus-schematic step and has only its single-threaded rule deck
+# left (flow/signoff_schedule.sh): three side by side took more than the
+# machine's 48 GB (signoff-5). Each sign-off runs even if the one before it
+# failed, and each writes its own log.
 signoff:
-	$(MAKE) signoff-builds
+	$(MAKE) r13-build
 	MAKE="$(MAKE)" flow/signoff_schedule.sh $(OUT)/signoff-schedule \
+	  1.3 "signoff-13-100 SIGNOFF_CORES=14" 1.3-110 "signoff-13-110 SIGNOFF_CORES=14"
+
+# The released layouts 1.0, 1.1 (the ECO on 1.0) and 1.2 (the grade), built
+# and signed off in the same way
+signoff-released:
+	$(MAKE) signoff-builds
+	MAKE="$(MAKE)" flow/signoff_schedule.sh $(OUT)/signoff-schedule-released \
 	  1.0 "signoff-1.0 SIGNOFF_CORES=14" 1.1 "signoff-eco1 SIGNOFF_CORES=14" \
 	  1.2 "signoff-110 SIGNOFF_CORES=14"
 signoff-builds:
@@ -336,12 +345,15 @@ include flow/eco1.mk
 # Release 1.2, the 110 MHz grade of release 1.1
 include flow/grade110.mk
 
-# what continuous integration runs on every landing
+# Release 1.3, new layouts of the 100 MHz part and of the grade
+include flow/release13.mk
+
+# What continuous integration runs on every landing: the lock, design,
+# bench, mutant and coverage checks of the released sources, then those of
+# release 1.3 with the flow of both its layouts through global placement
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff-ci
-	$(MAKE) ci-eco1
-	$(MAKE) random-start place check equiv scan early
-	$(MAKE) ci-grade110
+	$(MAKE) ci-r13
 
 clean:
 	rm -rf $(OUT)
