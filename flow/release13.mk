@@ -89,3 +89,18 @@ ci-r13: $(R13_100_SRC)/design.json $(R13_110_SRC)/design.json
 	signoff run $(R13_110_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(R13_110_OUT)/signoff-ci
 	$(R13_100_MAKE) random-start place check equiv scan early
 	$(R13_110_MAKE) place check equiv scan early
+
+# The proofs that two mutant survivors change nothing, on the patched RTL:
+# the configurations of tb/formal with their RTL taken from the copy
+R13_FORMAL_DIR := $(R13_100_OUT)/formal
+.PHONY: r13-formal
+r13-formal: $(R13_100_SRC)/design.json
+	@mkdir -p $(R13_FORMAL_DIR)
+	@for task in $(FORMAL_PROOFS); do \
+	  sed 's#^rtl/#$(R13_100_SRC)/rtl/#' tb/formal/$$task.sby > $(R13_FORMAL_DIR)/$$task.sby; \
+	  rm -rf $(R13_FORMAL_DIR)/$${task}_prove; \
+	  sby -f $(R13_FORMAL_DIR)/$$task.sby prove -d $(R13_FORMAL_DIR)/$${task}_prove > $(R13_FORMAL_DIR)/$${task}_prove.log 2>&1; \
+	  read verdict rest < $(R13_FORMAL_DIR)/$${task}_prove/status 2>/dev/null || verdict=none; \
+	  test "$$verdict" = PASS || { tail -20 $(R13_FORMAL_DIR)/$${task}_prove.log; echo "r13-formal: $$task proof $$verdict"; exit 1; }; \
+	  echo "r13-formal: $$task proved on the 1.3 RTL"; \
+	done
