@@ -3,14 +3,8 @@
 include = ["signoff/serles_btk_110.limits.toml", "signoff/serles_btk_chip.toml"]
 design = "build/serles_btk_110_13/src/design.json"
 
-# On the layout of signoff-5 the final netlist of the grade simulated about
-# ten times slower than 1.0's (10 against 116 us of simulated time a
-# second), so its workload run needed about 20 minutes and passed the
-# command's time-out. The cause then given was the lockup latches that scan
-# stitching put after flops with wide input cones, modelled sensitive to
-# their data. On the layout with the fixed scan swap (signoff-6 and release
-# 1.2) the same runs took 110 to 289 s, so that cause is not confirmed, and
-# the factor of 3 is kept as margin for a slower netlist.
+# The final netlist of a grade layout once simulated about ten times slower
+# than the 100 MHz part's (runs/signoff-5.rst), so every time-out is tripled.
 patience = 3
 
 # modes, each from the constraints of the 100 MHz part at the grade's core
