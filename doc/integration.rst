@@ -11,14 +11,28 @@ in full in the Serles-BTK interface specification, and the pad positions in its
 pad list. Where a figure below differs from those documents, the documents
 hold.
 
-These notes describe release 1.1. It is release 1.0 with one gate added by an
-ECO, which makes ``scan_en`` act only while ``test_mode`` is high (see Test
-access). Pads, pins, package, supplies, port timing, currents and drops are the
-same in both releases, and the 1.1 sign-off measured the same figures as 1.0
-wherever these notes give one. The only difference a board sees is the
-``scan_en`` pin: on a 1.0 part it must be held low whenever ``test_mode`` is
-low. Release 1.2 is a 110 MHz speed grade of release 1.1 with the same pads;
-what differs for a board is given in The 110 MHz grade below.
+These notes describe release 1.3, in its 100 MHz part and its 110 MHz grade.
+Both have the pads, pins, package and supplies of release 1.1, and a 1.3 part
+drops into a 1.1 or 1.2 board. Release 1.3 mends three faults of 1.1 and 1.2
+that a board or host can meet:
+
+* ``pix_lval`` high while ``pix_fval`` is low is ignored. On a 1.1 or 1.2
+  part a ``pix_lval`` pulse in the blanking just before a frame, or a line
+  already high when ``pix_fval`` rises, moved the window's rows or columns or
+  lost the window, so such a board needs a sensor that holds ``pix_lval`` low
+  between frames.
+* A window that is dropped (``STATUS[3]``) and then aborted by ``PIX_RESET``
+  or by the sensor sets ``STATUS[6]``, which 1.1 and 1.2 left clear.
+* Every path between the two edges of ``clk`` is timed at 45 and at 55% duty,
+  the range that ``clk`` allows. Releases 1.1 and 1.2 were timed at 50% only,
+  so at the ends of the range those paths have up to 0.5 ns (0.455 ns at
+  110 MHz) less slack than their sign-off gave.
+
+Release 1.1 differs from 1.0 in one gate, which makes ``scan_en`` act only
+while ``test_mode`` is high (see Test access). What differs for a board
+between the 100 MHz part and the 110 MHz grade is given in The 110 MHz grade
+below. Figures below name the run that measured them; where a run of release
+1.1 gave one that a 1.3 run has not measured again, the note says so.
 
 
 Supplies and power-up
@@ -168,11 +182,12 @@ board should route ``rpt_data``, ``rpt_valid`` and ``rpt_clk`` with matched
 lengths to keep that. ``spi_miso`` is driven only while ``spi_cs_n`` is low.
 
 Sign-off times every port against these budgets with the 5% derates at each
-corner. The slack that is left over the budget, in the run signoff-3
-on the final layout, is the margin the board may spend on skew between its
-traces and the chip's pins:
+corner, and with ``clk`` at 45 and at 55% duty. The slack that is left over
+the budget on the final layout of the 100 MHz part of release 1.3 (signoff-8,
+read from sign-off's database and parasitics) is the margin the board may
+spend on skew between its traces and the chip's pins:
 
-.. list-table:: Slack over the budgets at the pins (signoff-3, func)
+.. list-table:: Slack over the budgets at the pins (signoff-8, 100 MHz, func)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -180,26 +195,30 @@ traces and the chip's pins:
      - Slow corner
      - Fast corner
    * - setup of ``pix_data``, ``pix_fval``, ``pix_lval`` to ``pix_clk``
-     - 4.64 ns
-     - 6.20 ns
+     - 4.02 ns
+     - 5.88 ns
    * - hold of the same inputs
-     - 0.65 ns
-     - 0.26 ns
+     - 0.72 ns
+     - 0.29 ns
    * - setup of ``rpt_data`` and ``rpt_valid`` at ``rpt_clk``, into 5 pF
-     - 4.54 ns
-     - 5.29 ns
+     - 3.99 ns
+     - 4.77 ns
    * - hold of ``rpt_data`` and ``rpt_valid``, into 5 pF
-     - 4.18 ns
-     - 4.43 ns
+     - 3.69 ns
+     - 3.94 ns
    * - setup of ``spi_mosi`` to the rising ``spi_sck`` edge
-     - 5.14 ns
-     - 5.52 ns
+     - 5.09 ns
+     - 5.50 ns
    * - setup of ``spi_miso`` at the host, into 5 pF
-     - 18.87 ns
-     - 22.90 ns
+     - 18.84 ns
+     - 22.86 ns
    * - hold of ``spi_miso`` at the host, into 5 pF
-     - 5.84 ns
-     - 2.14 ns
+     - 5.94 ns
+     - 2.21 ns
+
+The report flops launch on the falling edge of ``clk``, so the report port's
+slack holds at both ends of the duty range; at 50% duty it would read 0.5 ns
+more.
 
 ``make views-check`` prints the setup of ``pix_data[0]`` and the delay from
 the falling ``clk`` edge to ``rpt_data[0]`` at every corner from the timing
@@ -213,7 +232,7 @@ The specification's limit is 2% static drop per rail at 1.25 times the heavier
 of two loads, a dense window at an 80 MHz pixel clock and continuous shift at
 50% toggle. At the load itself that is 1.6%, or 19.2 mV at 1.2 V.
 
-.. list-table:: Currents and drop at the loads themselves (signoff-3)
+.. list-table:: Currents and drop at the loads themselves (signoff-8, 100 MHz)
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -223,22 +242,22 @@ of two loads, a dense window at an 80 MHz pixel clock and continuous shift at
      - Shift current
      - Shift drop
    * - VDD
-     - 27.2 mA
-     - 3.09 mV (0.26%)
-     - 24.8 mA
-     - 2.90 mV (0.24%)
+     - 27.9 mA
+     - 3.21 mV (0.27%)
+     - 24.9 mA
+     - 2.94 mV (0.25%)
    * - VSS
-     - 27.2 mA
-     - 3.02 mV (0.25%)
-     - 24.8 mA
+     - 27.9 mA
+     - 3.11 mV (0.26%)
+     - 24.9 mA
      - 2.64 mV (0.22%)
 
-The currents are the core power without the pads over 1.2 V (32.6 mW in the
-workload, 29.7 mW in shift). At 1.25 times the loads the worst drop is 0.32%,
-against the limit of 2%. Each core supply pad carries 3.1 to 7.4 mA of the
-workload, 11.5 to 27.2% of its rail, so no pad can be left unbonded without
+The currents are the core power without the pads over 1.2 V (33.4 mW in the
+workload, 29.8 mW in shift). At 1.25 times the loads the worst drop is 0.33%,
+against the limit of 2%. Each core supply pad carries 3.2 to 7.5 mA of the
+workload, 11.6 to 26.7% of its rail, so no pad can be left unbonded without
 moving that current to the others. The pad cells add 3.6 mW in the workload
-and 13.3 mW in shift, drawn from IOVDD, which was not analysed for drop.
+and 13.1 mW in shift, drawn from IOVDD, which was not analysed for drop.
 
 The workload figures are the sign-off run's, on the dense windows of the
 testbench's workload at the typical corner. The shift figures come from
@@ -311,14 +330,16 @@ bit of their own, so a chain's length is its flop count.
    * - 2
      - ``scan_in[2]``
      - ``scan_out[2]``
-     - 2,159
+     - 2,160
    * - 3
      - ``scan_in[3]``
      - ``scan_out[3]``
      - 2,159
 
-A chain holds 610 flops of G3, 147 of G2, 509 or 510 of G1 and 892 or 893 of
-G0, so the longest chain is 2,160 flops.
+A chain holds 610 flops of G3, 147 of G2, 510 of G1 and 892 or 893 of G0,
+so the longest chain is 2,160 flops. These are the chains of release 1.3, in
+both parts. In releases 1.0 to 1.2, with one flop fewer, chain 2 held 2,159
+flops.
 
 Shift
 -----
@@ -430,8 +451,12 @@ The LEF and the three Liberty files are also committed in ``views/``
 the built ones. Those of release 1.1 are built by ``make eco1-views`` into
 ``build/serles_btk_eco1/views/`` and committed in ``views/1.1``. They equal
 the 1.0 files byte for byte, because the new gate sits between two pins that
-the functional mode holds constant, and the abstract's pins are unchanged. A rebuild from the same database gives identical files, so
-they compare equal until the layout changes. ``make views-check`` reads the LEF
+the functional mode holds constant, and the abstract's pins are unchanged.
+Those of release 1.3 are built by ``make r13-views-commit`` into
+``build/serles_btk_13/views/`` and ``build/serles_btk_110_13/views/`` and
+committed in ``views/1.3`` and ``views/1.3-110``; they time ``clk`` at 45 to
+55% duty. A rebuild from the same database gives identical files, so they
+compare equal until the layout changes. ``make views-check`` reads the LEF
 and the models back in a board netlist that holds one chip. It checks that the
 abstract is a block with every signal pin reachable on its bond pad, that each
 model has exactly the abstract's signal pins, and that each has a setup arc on
@@ -441,20 +466,23 @@ the pixel port and a clock-to-output arc on the report port.
 The 110 MHz grade
 =================
 
-Release 1.2 is a faster speed grade of release 1.1, in the same die and
-package with the same 70 pads in the same order, so it drops into a 1.1
-board. Its core clock may run at up to 110 MHz (9.091 ns) in the functional
-and BIST modes, and the tester's capture clock at the same rate. Shift keeps
-the 100 MHz test clock, and the sensor and host clocks keep their limits.
-Function, registers, supplies and the pin list are those of release 1.1.
+The 110 MHz grade (release 1.2, and the grade of release 1.3) is the same
+chip in the same die and package with the same 70 pads in the same order, so
+it drops into a board of the 100 MHz part. Its core clock may run at up to
+110 MHz (9.091 ns) in the functional and BIST modes, and the tester's capture
+clock at the same rate. Shift keeps the 100 MHz test clock, and the sensor
+and host clocks keep their limits. Function, registers, supplies and the pin
+list are those of the 100 MHz part of the same release. The figures below are
+those of release 1.3 (signoff-8, read from sign-off's database and
+parasitics, with ``clk`` at 45 to 55% duty).
 
-.. list-table:: What differs from release 1.1
+.. list-table:: What differs from the 100 MHz part
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - Release 1.1
-     - Release 1.2
+     - 100 MHz part
+     - 110 MHz grade
    * - ``clk``
      - up to 100 MHz
      - up to 110 MHz
@@ -469,21 +497,21 @@ Function, registers, supplies and the pin list are those of release 1.1.
      - 177 cycles, 1.77 us
      - 177 cycles, 1.61 us
    * - Setup slack of ``rpt_data`` and ``rpt_valid``, slow and fast
-     - 4.54 and 5.29 ns
-     - 3.07 and 3.87 ns
+     - 3.99 and 4.77 ns
+     - 2.72 and 3.46 ns
    * - Hold slack of ``rpt_data`` and ``rpt_valid``, slow and fast
-     - 4.18 and 4.43 ns
-     - 3.91 and 4.05 ns
+     - 3.69 and 3.94 ns
+     - 3.25 and 3.52 ns
 
 The report port budget at the pins stays as it is: the data are valid at
 least 9 ns before the next rising edge of ``rpt_clk`` and held at least 0 ns
 after it, because the receiver on the board is the same. The shorter period
-leaves less slack over that budget, so a board that spends more than 3.0 ns
-of skew between ``rpt_clk`` and its data against setup, or more than 3.9 ns
-against hold, works with a 1.1 part and fails with a 1.2 part. Boards that
-take both grades must keep within the 1.2 figures.
+leaves less slack over that budget, so a board that spends more than 2.7 ns
+of skew between ``rpt_clk`` and its data against setup, or more than 3.2 ns
+against hold, works with a 100 MHz part and fails with a 110 MHz one. Boards
+that take both grades must keep within the grade's figures.
 
-.. list-table:: Slack over the budgets at the pins of release 1.2 (signoff-6, func)
+.. list-table:: Slack over the budgets at the pins of the grade (signoff-8, func)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -491,37 +519,45 @@ take both grades must keep within the 1.2 figures.
      - Slow corner
      - Fast corner
    * - setup of ``pix_data``, ``pix_fval``, ``pix_lval`` to ``pix_clk``
-     - 3.91 ns
-     - 5.85 ns
+     - 4.58 ns
+     - 6.12 ns
    * - hold of the same inputs
-     - 1.35 ns
-     - 0.57 ns
+     - 0.88 ns
+     - 0.36 ns
    * - setup of ``rpt_data`` and ``rpt_valid`` at ``rpt_clk``, into 5 pF
-     - 3.07 ns
-     - 3.87 ns
+     - 2.72 ns
+     - 3.46 ns
    * - hold of ``rpt_data`` and ``rpt_valid``, into 5 pF
-     - 3.91 ns
-     - 4.05 ns
+     - 3.25 ns
+     - 3.52 ns
    * - setup of ``spi_mosi`` to the rising ``spi_sck`` edge
-     - 5.08 ns
+     - 5.10 ns
      - 5.52 ns
    * - setup of ``spi_miso`` at the host, into 5 pF
-     - 18.73 ns
-     - 22.86 ns
+     - 19.14 ns
+     - 22.97 ns
    * - hold of ``spi_miso`` at the host, into 5 pF
-     - 5.99 ns
-     - 2.19 ns
+     - 5.70 ns
+     - 2.11 ns
 
-The grade's hand-off views are built by ``make grade110-views`` into
-``build/serles_btk_110/views/`` and committed in ``views/1.2``. Its timing
-models are written at the grade's core period.
+The grade's hand-off views of release 1.3 are built by ``make
+r13-views-commit`` and committed in ``views/1.3-110``, those of release 1.2
+by ``make grade110-views`` in ``views/1.2``. Its timing models are written
+at the grade's core period.
+
+The grade clocks the 44 compare flops of the four map BIST collars late on
+purpose, so that the map read reaches them within 9.091 ns: 0.27 ns late in
+release 1.3, which keeps the core clock skew at 0.446 ns over every sink
+(0.518 ns by sign-off's figure), within the 0.6 ns of the specification.
+Release 1.2 clocked them 0.47 ns late, and its skew over every sink was
+0.720 ns by sign-off's figure, which misses that limit.
 
 The test pins follow the rule of the interface specification in every
 release: ``scan_en`` and ``test_mode`` change only while ``clk`` is stopped,
-at least 40 ns after the last edge and before the next one. On the 1.2
-layout ``scan_en`` reaches its last load 7.68 ns after the pin at the slow
-corner and ``test_mode`` 10.40 ns (``make grade110-check-test-pins`` in
-signoff-6).
+at least 40 ns after the last edge and before the next one. On the 1.3
+layouts ``scan_en`` reaches its last load 9.45 ns (100 MHz) and 8.05 ns
+(grade) after the pin at the slow corner, and ``test_mode`` 11.14 ns and
+11.24 ns (signoff-8).
 
 
 Open and unchecked
@@ -536,10 +572,11 @@ Open and unchecked
 * Any rule of the kit's pad cells on the order of VDD and IOVDD at power-up
   has not been checked.
 * The IOVDD and IOVSS rails were not analysed for drop.
-* Any figure here comes from signoff-3 on the layout of commit acdf788 and was
-  measured again on the 1.1 layout (runs/eco-1.rst); a new layout needs them
-  measured again.
-* The figures of release 1.2 come from signoff-6 on the layout of the grade
-  built with the fixed scan swap; its supply currents and drops are given in
-  that run's record. The grade ended SIGNOFF PASS there, and its release run
-  on the same build ended SIGNOFF PASS (runs/release-1.2.rst).
+* The port slacks, chains, supply currents and drops above are those of the
+  1.3 layouts (signoff-8). Other figures, the SPI frame timing and the
+  reset sequence among them, come from the specification or from signoff-3 on
+  the 1.0 layout and were not measured again on 1.3.
+* The pin slacks of release 1.3 were read by a timing script of our own on
+  sign-off's database and parasitics, since the sign-off command reports only
+  the worst path of each check. The grade's IR drop is given in the record of
+  signoff-8.
