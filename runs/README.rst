@@ -325,3 +325,39 @@ only shows that no repair has run yet.
      - DRC and LVS pass (all three)
      - 1.09 (53.2% utilization, grade)
      - signoff-7.rst
+   * - layout-13
+     - 1fa7bb1
+     - both layouts of release 1.3 built from the patched sources with clk
+       at 45 to 55% duty; the grade first with its late compare clock at
+       0.4 ns (sign-off skew 0.719 ns), then at 0.2 ns (0.518 ns); the new
+       bench cases fail on the 1.1 RTL
+     - +0.118 (grade, sign-off)
+     - 0
+     - +0.100 (grade, sign-off)
+     - none
+     - n/a
+     - 1.09 (53.3% utilization, grade)
+     - layout-13.rst
+   * - signoff-8
+     - 2d2890a
+     - make signoff-13-100 and signoff-13-110 with --record on the working
+       tree, on the schedule: both SIGNOFF PASS with 30 passed and every
+       project check; a clean checkout rebuilt the same final DEFs
+     - +0.240 (100 MHz), +0.118 (grade)
+     - 0
+     - +0.098 (100 MHz), +0.100 (grade)
+     - none
+     - DRC and LVS pass (both)
+     - 1.07 (53.0%, 100 MHz), 1.09 (53.3%, grade)
+     - signoff-8.rst
+   * - release-1.3
+     - a479439, a86143b
+     - signoff run of both configurations of release 1.3 with the release
+       bars, on a clean checkout's build of the layouts of signoff-8
+     - as signoff-8
+     - 0
+     - as signoff-8
+     - as signoff-8
+     - DRC and LVS pass (both)
+     - as signoff-8
+     - release-1.3.rst

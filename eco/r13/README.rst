@@ -23,7 +23,8 @@ the drop decision, at the window's first interior beat, so a pixel path reset
 or a frame end later in the same window set no ``STATUS[6]``. The labeler now
 marks the end of a dropped window when its last beat has passed the labeler's
 input, where its beats are discarded, and that mark, with ``lb_eow`` for a
-window that is taken, ends the pending window.
+window that is taken, ends the pending window. The drop flag's only other user,
+``STATUS[3]``, marks the drop decision itself and stays as it was.
 
 Duty cycle. The constraints timed ``clk`` at 50% duty, while the pin takes 45
 to 55%. With ``CLK_DUTY_MIN`` set to 45, every path between a rising and a
