@@ -27,7 +27,7 @@ R13_110_MAKE = $(MAKE) --no-print-directory OUT=$(R13_110_OUT) DESIGN_JSON=$(R13
   SIGNOFF_CONFIG=$(R13_110_CONFIG) CORE_PERIOD=$(GRADE110_PERIOD) STAGE_SETTINGS=$(R13_110_SETTINGS) \
   FLOW_SETTINGS="$(R13_110_SETTINGS) $(GRADE110_SETTINGS)" LIMITS=signoff/$(TOP)_110.limits.toml CLK_DUTY_MIN=$(R13_DUTY_MIN)
 
-.PHONY: r13-100-sources r13-110-sources r13-build signoff-13-100 signoff-13-110 ci-r13 \
+.PHONY: r13-100-sources r13-110-sources r13-build r13-100-build-one r13-110-build-one signoff-13-100 signoff-13-110 ci-r13 \
   r13-views-commit r13-picture
 
 # the patched copies, the grade's with its core clock in design.json
