@@ -361,3 +361,15 @@ only shows that no repair has run yet.
      - DRC and LVS pass (both)
      - as signoff-8
      - release-1.3.rst
+   * - signoff-9
+     - a86143b
+     - one make signoff from a clean checkout (layouts built ahead by make
+       r13-build in the same clone): both parts of 1.3 SIGNOFF PASS with 31
+       passed and every project check, in 1 h 49 min
+     - +0.240 (100 MHz), +0.118 (grade)
+     - 0
+     - +0.098 (100 MHz), +0.100 (grade)
+     - none
+     - DRC and LVS pass (both)
+     - 1.07 (53.0%, 100 MHz), 1.09 (53.3%, grade)
+     - signoff-9.rst
