@@ -297,27 +297,29 @@ released-def: $(FINAL).def
 	  test "$$sum" = "$(RELEASED_DEF_SHA256)" || { echo "released-def: FAIL, the released DEF has $(RELEASED_DEF_SHA256)"; exit 1; }; \
 	  echo "released-def: pass, the DEF of release 1.0"
 
-# The layouts of release 1.3 are built side by side, then signed off with 14
+# The layouts of release 1.4 are built side by side, then signed off with 14
 # cores each, the second starting once the first has passed its
 # layout-versus-schematic step and has only its single-threaded rule deck
 # left (flow/signoff_schedule.sh): three side by side took more than the
 # machine's 48 GB (signoff-5). Each sign-off runs even if the one before it
 # failed, and each writes its own log.
 signoff:
-	$(MAKE) r13-build
+	$(MAKE) r14-build
 	MAKE="$(MAKE)" flow/signoff_schedule.sh $(OUT)/signoff-schedule \
-	  1.3 "signoff-13-100 SIGNOFF_CORES=14" 1.3-110 "signoff-13-110 SIGNOFF_CORES=14"
+	  1.4 "signoff-14-100 SIGNOFF_CORES=14" 1.4-110 "signoff-14-110 SIGNOFF_CORES=14"
 
-# The released layouts 1.0, 1.1 (the ECO on 1.0) and 1.2 (the grade), built
-# and signed off in the same way
+# The released layouts 1.0, 1.1 (the ECO on 1.0), 1.2 (the grade) and both
+# parts of 1.3, built and signed off in the same way
 signoff-released:
 	$(MAKE) signoff-builds
 	MAKE="$(MAKE)" flow/signoff_schedule.sh $(OUT)/signoff-schedule-released \
 	  1.0 "signoff-1.0 SIGNOFF_CORES=14" 1.1 "signoff-eco1 SIGNOFF_CORES=14" \
-	  1.2 "signoff-110 SIGNOFF_CORES=14"
+	  1.2 "signoff-110 SIGNOFF_CORES=14" 1.3 "signoff-13-100 SIGNOFF_CORES=14" \
+	  1.3-110 "signoff-13-110 SIGNOFF_CORES=14"
 signoff-builds:
 	$(MAKE) -j 2 $(GDS) $(FINAL).def grade110-build
 	$(MAKE) views eco1 eco1-views $(ECO1_SYNTH_DIR)/synth.v
+	$(MAKE) r13-build
 
 signoff-1.0: signoff-layout
 signoff-layout: $(GDS) $(FINAL).def views
@@ -348,12 +350,17 @@ include flow/grade110.mk
 # Release 1.3, new layouts of the 100 MHz part and of the grade
 include flow/release13.mk
 
+# Release 1.4, the 1.3 layouts with the pad straps' cuts mended
+include flow/release14.mk
+
 # What continuous integration runs on every landing: the lock, design,
-# bench, mutant and coverage checks of the released sources, then those of
-# release 1.3 with the flow of both its layouts through global placement
+# bench, mutant and coverage checks of the released sources, those of
+# release 1.3 with the flow of both its layouts through global placement,
+# and those of release 1.4 with its faults
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(OUT)/signoff-ci
 	$(MAKE) ci-r13
+	$(MAKE) ci-r14
 
 clean:
 	rm -rf $(OUT)
