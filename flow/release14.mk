@@ -151,3 +151,13 @@ signoff-14-110: $(R14_110_SRC)/design.json $(R13_110_SRC)/design.json
 ci-r14: $(R14_100_SRC)/design.json $(R14_110_SRC)/design.json
 	signoff run $(R14_100_CONFIG) --only design,bench,coverage,mutants,faults -j $(SIGNOFF_CORES) --out $(R14_100_OUT)/signoff-ci
 	signoff run $(R14_110_CONFIG) --only design,bench,faults -j $(SIGNOFF_CORES) --out $(R14_110_OUT)/signoff-ci
+
+# pictures of the strap over the south VDD pad before and after the change
+.PHONY: r14-picture
+r14-picture: doc/img/pad-cuts-13.png doc/img/pad-cuts-14.png
+doc/img/pad-cuts-13.png: $(R13_100_OUT)/final/merged.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py --gds $< --layers $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyp \
+	  --window 1325 278 1365 318 --out $@ --size 480 > $(R14_100_OUT)/picture-13.log 2>&1 || { tail -20 $(R14_100_OUT)/picture-13.log; exit 1; }
+doc/img/pad-cuts-14.png: $(R14_100_OUT)/final/merged.gds flow/picture_gds.py
+	$(PYTHON_EXE) flow/picture_gds.py --gds $< --layers $(KIT_DIR)/libs.tech/klayout/tech/sg13g2.lyp \
+	  --window 1325 278 1365 318 --out $@ --size 480 > $(R14_100_OUT)/picture-14.log 2>&1 || { tail -20 $(R14_100_OUT)/picture-14.log; exit 1; }
