@@ -79,13 +79,14 @@ r13-picture: $(R13_100_SRC)/design.json $(R13_110_SRC)/design.json
 	$(R13_100_MAKE) layout-picture LAYOUT_PICTURE=doc/img/layout-13.png
 	$(R13_110_MAKE) layout-picture LAYOUT_PICTURE=doc/img/layout-13-110.png
 
-# What continuous integration runs of release 1.3: the design, bench,
-# coverage and mutant checks on the patched copy at 100 MHz, the design and
-# bench checks at 110 MHz, and for each part the reset runs from random
-# start states, the flow through global placement with the floorplan check,
-# the equivalence check, the scan shift simulation and the early sign-off.
+# What continuous integration runs of release 1.3: the design and bench
+# checks on the patched copies of both parts, and for each part the reset
+# runs from random start states, the flow through global placement with the
+# floorplan check, the equivalence check, the scan shift simulation and the
+# early sign-off. Coverage and mutants are judged on the bench of release
+# 1.4, which holds every case of 1.3 (ci-r14).
 ci-r13: $(R13_100_SRC)/design.json $(R13_110_SRC)/design.json
-	signoff run $(R13_100_CONFIG) --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(R13_100_OUT)/signoff-ci
+	signoff run $(R13_100_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(R13_100_OUT)/signoff-ci
 	signoff run $(R13_110_CONFIG) --only design,bench -j $(SIGNOFF_CORES) --out $(R13_110_OUT)/signoff-ci
 	$(R13_100_MAKE) random-start place check equiv scan early
 	$(R13_110_MAKE) place check equiv scan early
