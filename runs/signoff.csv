@@ -63,6 +63,22 @@ serles_btk_13,setup_slack_ns,0.239649
 serles_btk_13,synth_cells,52975
 serles_btk_13,timed_endpoints,82721
 serles_btk_13,wire_length_um,4.4543e+06
+serles_btk_14,bench_pixels_per_kcycle,1000
+serles_btk_14,bench_report_latency_cycles,177
+serles_btk_14,cell_area_um2,1.07113e+06
+serles_btk_14,core_area_um2,5.10389e+06
+serles_btk_14,die_area_um2,8.6436e+06
+serles_btk_14,excepted_endpoints,10104
+serles_btk_14,exceptions,33
+serles_btk_14,hold_slack_ns,0.098123
+serles_btk_14,max_delays_ns,10
+serles_btk_14,multicycles,3
+serles_btk_14,period_ns,10
+serles_btk_14,power_mw,37.0746
+serles_btk_14,setup_slack_ns,0.239649
+serles_btk_14,synth_cells,52975
+serles_btk_14,timed_endpoints,82721
+serles_btk_14,wire_length_um,4.4543e+06
 serles_btk_eco1,bench_pixels_per_kcycle,1000
 serles_btk_eco1,bench_report_latency_cycles,177
 serles_btk_eco1,cell_area_um2,1.06736e+06
