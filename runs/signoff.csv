@@ -47,6 +47,22 @@ serles_btk_110_13,setup_slack_ns,0.118001
 serles_btk_110_13,synth_cells,54738
 serles_btk_110_13,timed_endpoints,82724
 serles_btk_110_13,wire_length_um,4.43318e+06
+serles_btk_110_14,bench_pixels_per_kcycle,1000
+serles_btk_110_14,bench_report_latency_cycles,177
+serles_btk_110_14,cell_area_um2,1.09019e+06
+serles_btk_110_14,core_area_um2,5.10389e+06
+serles_btk_110_14,die_area_um2,8.6436e+06
+serles_btk_110_14,excepted_endpoints,10046
+serles_btk_110_14,exceptions,33
+serles_btk_110_14,hold_slack_ns,0.099742
+serles_btk_110_14,max_delays_ns,9.091
+serles_btk_110_14,multicycles,3
+serles_btk_110_14,period_ns,9.091
+serles_btk_110_14,power_mw,38.5126
+serles_btk_110_14,setup_slack_ns,0.118001
+serles_btk_110_14,synth_cells,54738
+serles_btk_110_14,timed_endpoints,82724
+serles_btk_110_14,wire_length_um,4.43318e+06
 serles_btk_13,bench_pixels_per_kcycle,1000
 serles_btk_13,bench_report_latency_cycles,177
 serles_btk_13,cell_area_um2,1.07113e+06
