@@ -11,9 +11,13 @@ in full in the Serles-BTK interface specification, and the pad positions in its
 pad list. Where a figure below differs from those documents, the documents
 hold.
 
-These notes describe release 1.3, in its 100 MHz part and its 110 MHz grade.
-Both have the pads, pins, package and supplies of release 1.1, and a 1.3 part
-drops into a 1.1 or 1.2 board. Release 1.3 mends three faults of 1.1 and 1.2
+These notes describe releases 1.3 and 1.4, in the 100 MHz part and the
+110 MHz grade. Release 1.4 is the 1.3 layout of each part with the TopVia2
+cuts of the five VDD pad straps over the pads' own pins taken away, which
+the kit's rules required; its pins, abstract and timing models are those of
+1.3, and every 1.3 figure below holds for it (signoff-10 measured them
+again). Both have the pads, pins, package and supplies of release 1.1, and a
+1.3 or 1.4 part drops into a 1.1 or 1.2 board. Release 1.3 mends three faults of 1.1 and 1.2
 that a board or host can meet:
 
 * ``pix_lval`` high while ``pix_fval`` is low is ignored. On a 1.1 or 1.2
@@ -255,8 +259,9 @@ of two loads, a dense window at an 80 MHz pixel clock and continuous shift at
 The currents are the core power without the pads over 1.2 V (33.4 mW in the
 workload, 29.8 mW in shift). At 1.25 times the loads the worst drop is 0.33%,
 against the limit of 2%. Each core supply pad carries 3.2 to 7.5 mA of the
-workload, 11.6 to 26.7% of its rail, so no pad can be left unbonded without
-moving that current to the others. The pad cells add 3.6 mW in the workload
+workload, 11.6 to 26.7% of its rail (11.6 to 26.9% in 1.4, whose VDD straps
+reach the VDD pads through the pads' own cuts, signoff-10), so no pad can be
+left unbonded without moving that current to the others. The pad cells add 3.6 mW in the workload
 and 13.1 mW in shift, drawn from IOVDD, which was not analysed for drop.
 
 The workload figures are the sign-off run's, on the dense windows of the
@@ -456,7 +461,10 @@ Those of release 1.3 are built by ``make r13-views-commit`` into
 ``build/serles_btk_13/views/`` and ``build/serles_btk_110_13/views/`` and
 committed in ``views/1.3`` and ``views/1.3-110``; they time ``clk`` at 45 to
 55% duty. A rebuild from the same database gives identical files, so they
-compare equal until the layout changes. ``make views-check`` reads the LEF
+compare equal until the layout changes. Release 1.4 builds its views into
+``build/serles_btk_14/views/`` and ``build/serles_btk_110_14/views/``
+(``make r14-build``), and they equal those of 1.3 byte for byte, so its
+sign-off compares them with ``views/1.3`` and ``views/1.3-110``. ``make views-check`` reads the LEF
 and the models back in a board netlist that holds one chip. It checks that the
 abstract is a block with every signal pin reachable on its bond pad, that each
 model has exactly the abstract's signal pins, and that each has a setup arc on

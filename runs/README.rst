@@ -373,3 +373,28 @@ only shows that no repair has run yet.
      - DRC and LVS pass (both)
      - 1.07 (53.0%, 100 MHz), 1.09 (53.3%, grade)
      - signoff-9.rst
+   * - layout-14
+     - 33b796b
+     - the stage of release 1.4 on both filled 1.3 databases: 312 strap cuts
+       taken off the VDD pads' own pins; the pad ring check fails on the 1.3
+       GDS (546 TV2.a, 928 TV2.b) and passes on 1.4; the two track faults
+       fail +test=tracks
+     - as signoff-8
+     - 0
+     - as signoff-8
+     - none
+     - pad ring: 0 markers (1.4)
+     - as signoff-8
+     - layout-14.rst
+   * - signoff-10
+     - 33b796b
+     - make signoff with --record on the working tree: both parts of 1.4
+       SIGNOFF PASS with 32 passed and every project check, the pad ring
+       check included, in 2 h 4 min
+     - +0.240 (100 MHz), +0.118 (grade)
+     - 0
+     - +0.098 (100 MHz), +0.100 (grade)
+     - none
+     - DRC, LVS and pad ring pass (both)
+     - 1.07 (53.0%, 100 MHz), 1.09 (53.3%, grade)
+     - signoff-10.rst
