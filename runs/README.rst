@@ -398,3 +398,15 @@ only shows that no repair has run yet.
      - DRC, LVS and pad ring pass (both)
      - 1.07 (53.0%, 100 MHz), 1.09 (53.3%, grade)
      - signoff-10.rst
+   * - release-1.4
+     - 16830e4, 68f7505
+     - signoff run of both configurations of release 1.4 with the release
+       bars, on a clean checkout's build of the layouts of signoff-10: both
+       SIGNOFF PASS with 33 passed
+     - as signoff-10
+     - 0
+     - as signoff-10
+     - none
+     - DRC and LVS pass (both)
+     - as signoff-10
+     - release-1.4.rst
